@@ -1,0 +1,63 @@
+// RM_IHPSG13_1P_512x64_c2_bm_bist with separate read and write requests and a registered read port.
+// The functional port takes either the read or the write request; asking for both in one cycle
+// is a schedule error, which the assertion reports in every simulation.
+module ftr_sram_512x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [8:0]  rd_addr,
+  input  logic        wr_en,
+  input  logic [8:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  output logic [63:0] bist_dout
+);
+
+  logic [63:0] dout;
+  logic        rd_pending;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (rd_en | wr_en),
+    .A_WEN      (wr_en),
+    .A_REN      (rd_en),
+    .A_ADDR     (wr_en ? wr_addr : rd_addr),
+    .A_DIN      (wr_data),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (clk),
+    .A_BIST_EN  (bist_en),
+    .A_BIST_MEN (bist_men),
+    .A_BIST_WEN (bist_wen),
+    .A_BIST_REN (bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN (bist_din),
+    .A_BIST_BM  ({64{1'b1}})
+  );
+
+  assign bist_dout = dout;
+
+  // output register at the macro pins
+  always_ff @(posedge clk) begin
+    rd_pending <= rd_en;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_pending) begin
+      rdata <= dout;
+    end
+  end
+
+  // single-port rule
+  always_ff @(posedge clk) begin
+    assert (!(rd_en && wr_en))
+      else $error("ftr_sram_512x64: read and write requested in one cycle");
+  end
+
+endmodule
