@@ -1,0 +1,93 @@
+// Pupil mask store: one 256x16 SRAM shared by the register port, the slope input and the edge update
+module ftr_mask_store (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bist_clk,
+
+  input  logic        port_rd,
+  input  logic        port_wr,
+  input  logic [7:0]  port_addr,
+  input  logic [15:0] port_wdata,
+
+  input  logic        load_rd,
+  input  logic [7:0]  load_addr,
+
+  input  logic        edge_rd,
+  input  logic [7:0]  edge_addr,
+
+  output logic [15:0] rdata,
+
+  input  logic        bist_start,
+  input  logic        bist_inject,
+  output logic        bist_done,
+  output logic        bist_fail
+);
+
+  // SRAM pin registers, without reset so that a core reset cannot cut a write short
+  logic        rd_en;
+  logic [7:0]  rd_addr;
+  logic        wr_en;
+  logic [7:0]  wr_addr;
+  logic [15:0] wr_data;
+
+  always_ff @(posedge clk) begin
+    rd_en   <= port_rd || load_rd || edge_rd;
+    rd_addr <= load_rd ? load_addr : (edge_rd ? edge_addr : port_addr);
+    wr_en   <= port_wr;
+    wr_addr <= port_addr;
+    wr_data <= port_wdata;
+  end
+
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [7:0]  bist_addr;
+  logic [15:0] bist_din;
+  logic [15:0] bist_dout;
+
+  ftr_sram_256x16 u_sram (
+    .clk      (clk),
+    .rd_en    (rd_en),
+    .rd_addr  (rd_addr),
+    .wr_en    (wr_en),
+    .wr_addr  (wr_addr),
+    .wr_data  (wr_data),
+    .rdata    (rdata),
+    .bist_en  (bist_en),
+    .bist_men (bist_men),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_din (bist_din),
+    .bist_dout(bist_dout)
+  );
+
+  ftr_mbist #(
+    .ADDR_W(8),
+    .DATA_W(16)
+  ) u_mbist (
+    .clk      (bist_clk),
+    .rst_n    (rst_n),
+    .start    (bist_start),
+    .inject   (bist_inject),
+    .done     (bist_done),
+    .fail     (bist_fail),
+    .bist_en  (bist_en),
+    .bist_men (bist_men),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_din (bist_din),
+    .bist_dout(bist_dout)
+  );
+
+  // the frame schedule gives the port to one user at a time
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($countones({port_rd || port_wr, load_rd, edge_rd}) <= 1)
+        else $error("ftr_mask_store: more than one user in a cycle");
+    end
+  end
+
+endmodule

@@ -1,0 +1,190 @@
+// Slope input: frame framing, pupil masking and the load path into the partitions
+//
+// Words are accepted in raster order and sent, masked by the pupil, to the partition that
+// holds their row. slope_last is the frame boundary: an early slope_last makes us fill the
+// partitions' load with zero words and drop the frame, and a word 4095 without slope_last
+// drops the frame and discards words up to the next slope_last. The mask word for a group of
+// 16 points is read when the group's first word is taken, so the word pipeline is three
+// stages deep to meet the SRAM data.
+module ftr_slope_in (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // slope stream
+  input  logic        slope_valid,
+  output logic        slope_ready,
+  input  logic [31:0] slope_data,
+  input  logic        slope_last,
+
+  // frame control
+  input  logic        frame_allowed,
+  output logic        frame_start,
+  output logic        load_finished,
+  output logic        load_good,
+  output logic        active,
+  output logic        dropped,
+
+  // mask SRAM read
+  output logic        mask_rd_en,
+  output logic [7:0]  mask_rd_addr,
+  input  logic [15:0] mask_rdata,
+
+  // load words to the partitions
+  output logic [3:0]  load_valid,
+  output logic [31:0] load_data
+);
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_LOAD,
+    S_DRAIN,
+    S_FLUSH,
+    S_DISCARD
+  } state_t;
+
+  state_t      state;
+  logic [11:0] point;
+  logic        take;
+  logic        point_last;
+
+  assign take       = slope_valid && slope_ready;
+  assign point_last = (point == 12'hfff);
+
+  logic [3:1]  word_valid;
+  logic [31:0] word_data  [3:1];
+  logic [11:0] word_point [3:1];
+
+  // framing
+  logic [11:0] drop_point;
+  logic [9:0]  flush_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= S_IDLE;
+      point         <= '0;
+      slope_ready   <= 1'b0;
+      frame_start   <= 1'b0;
+      load_finished <= 1'b0;
+      load_good     <= 1'b0;
+      dropped       <= 1'b0;
+      drop_point    <= '0;
+      flush_count   <= '0;
+    end else begin
+      frame_start   <= 1'b0;
+      load_finished <= 1'b0;
+      dropped       <= 1'b0;
+      case (state)
+        S_IDLE: begin
+          point       <= '0;
+          slope_ready <= frame_allowed;
+          if (take) begin
+            state       <= S_LOAD;
+            point       <= 12'd1;
+            slope_ready <= 1'b1;
+            frame_start <= 1'b1;
+            if (slope_last) begin
+              state       <= S_DRAIN;
+              slope_ready <= 1'b0;
+              drop_point  <= '0;
+              dropped     <= 1'b1;
+            end
+          end
+        end
+        S_LOAD: begin
+          if (take) begin
+            point <= point + 12'd1;
+            if (point_last && slope_last) begin
+              state         <= S_IDLE;
+              slope_ready   <= 1'b0;
+              load_finished <= 1'b1;
+              load_good     <= 1'b1;
+            end else if (point_last) begin
+              state   <= S_DISCARD;
+              dropped <= 1'b1;
+            end else if (slope_last) begin
+              state       <= S_DRAIN;
+              slope_ready <= 1'b0;
+              drop_point  <= point;
+              dropped     <= 1'b1;
+            end
+          end
+        end
+        S_DRAIN: begin
+          // the masking pipeline empties before the zero fill starts
+          if (!word_valid[1] && !word_valid[2] && !word_valid[3]) begin
+            state       <= S_FLUSH;
+            flush_count <= '0;
+          end
+        end
+        S_FLUSH: begin
+          flush_count <= flush_count + 10'd1;
+          if (flush_count == 10'h3ff) begin
+            state         <= S_IDLE;
+            load_finished <= 1'b1;
+            load_good     <= 1'b0;
+          end
+        end
+        S_DISCARD: begin
+          if (take && slope_last) begin
+            state         <= S_IDLE;
+            slope_ready   <= 1'b0;
+            load_finished <= 1'b1;
+            load_good     <= 1'b0;
+          end
+        end
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign active = (state != S_IDLE);
+
+  // Mask read for each group of 16 points, issued with the group's first word.
+  assign mask_rd_en   = take && (state == S_IDLE || state == S_LOAD) && (point[3:0] == 4'd0);
+  assign mask_rd_addr = point[11:4];
+
+  // word pipeline, stage 3 meets the mask word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= '0;
+    end else begin
+      word_valid[1] <= take && (state == S_IDLE || state == S_LOAD);
+      word_valid[2] <= word_valid[1];
+      word_valid[3] <= word_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data[1]  <= slope_data;
+    word_point[1] <= point;
+    word_data[2]  <= word_data[1];
+    word_point[2] <= word_point[1];
+    word_data[3]  <= word_data[2];
+    word_point[3] <= word_point[2];
+  end
+
+  logic in_pupil;
+
+  assign in_pupil = mask_rdata[word_point[3][3:0]];
+
+  // Zero fill after an early slope_last. Partitions past the dropped word's partition take
+  // a whole row block, the dropped word's own partition takes the rest of its block.
+  logic [3:0] flush_valid;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      flush_valid[p] = (state == S_FLUSH) && ((2'(p) > drop_point[11:10]) || (2'(p) == drop_point[11:10] && flush_count > drop_point[9:0]));
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      load_valid[p] = flush_valid[p] || (word_valid[3] && word_point[3][11:10] == 2'(p));
+    end
+  end
+
+  assign load_data = (word_valid[3] && in_pupil) ? word_data[3] : 32'd0;
+
+endmodule

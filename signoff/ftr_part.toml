@@ -1,0 +1,66 @@
+include = "signoff/ftr_part.limits.toml"
+design = "designs/ftr_part.json"
+patience = 3
+
+[files]
+synth = "build/ftr_part/synth/ftr_part.v"
+odb = "build/ftr_part/final/ftr_part.odb"
+gds = "build/ftr_part/final/ftr_part.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# exchange, weights, sequencer and MBIST to and from the top's registers: one register-to-register
+# cycle each, shared 5.0 ns outside and 3.08 ns inside (specification, partition port budgets)
+[[timing.port]]
+name = ["seq_*", "xo_*", "xi_*", "wt_*", "bist_*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+against = "mean"
+
+# synchronous reset from the top's reset register
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+against = "mean"
+
+# clock, identity, scan and test controls
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+against = "mean"
+
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "tied to a constant at each instance in the top"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ftr_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ftr_part.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/sdc/ftr_part.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
