@@ -77,7 +77,7 @@ module ftr_part #(
   assign start_fft     = start_pending && (pass == PASS_ROW_FWD || pass == PASS_COL_FWD || pass == PASS_COL_INV || pass == PASS_ROW_INV);
   assign start_turn    = start_pending && (pass == PASS_TURN_FWD || pass == PASS_TURN_INV || pass == PASS_BOUNDARY);
   assign start_filter  = start_pending && (pass == PASS_FILTER);
-  assign start_load    = seq_start && (seq_pass == PASS_LOAD);
+  assign start_load    = start_pending && (pass == PASS_LOAD);
   assign start_edge    = start_pending && (pass == PASS_EDGE);
   assign start_read    = start_pending && (pass == PASS_READ);
   assign start_unknown = start_pending && (pass > PASS_READ);
@@ -249,6 +249,23 @@ module ftr_part #(
     assign lane1_command     = '0;
   end
 
+  // Load words pass an input register, so that a word arriving with the start command is
+  // taken with the registered command.
+  logic        load_valid;
+  logic [31:0] load_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= xi_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_data <= xi_data0;
+  end
+
   logic [3:0]      stream_rd_en;
   logic [3:0][8:0] stream_rd_addr;
   logic [3:0]      stream_wr_en;
@@ -267,6 +284,7 @@ module ftr_part #(
     .start_read(start_read),
     .hold      (hold),
     .segment   (segment),
+    .load_valid(load_valid),
     .xi_valid  (xi_valid),
     .rd_en     (stream_rd_en),
     .rd_addr   (stream_rd_addr),
@@ -415,6 +433,7 @@ module ftr_part #(
         WSEL_RES3: pin_wr_data[b] <= res3[b/2];
         WSEL_XI0:  pin_wr_data[b] <= xi_data0;
         WSEL_XI1:  pin_wr_data[b] <= xi_data1;
+        WSEL_LOAD: pin_wr_data[b] <= load_data;
         default:   pin_wr_data[b] <= 32'd0;
       endcase
     end

@@ -78,6 +78,7 @@ package ftr_part_pkg;
   localparam logic [2:0] WSEL_ZERO = 3'd4;
   localparam logic [2:0] WSEL_RES2 = 3'd5;
   localparam logic [2:0] WSEL_RES3 = 3'd6;
+  localparam logic [2:0] WSEL_LOAD = 3'd7;
 
   // filter command of the second multiplier's lane, in the cycle before its reads reach the pins
   typedef struct packed {

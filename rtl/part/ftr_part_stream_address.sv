@@ -11,6 +11,7 @@ module ftr_part_stream_address (
   input  logic             start_read,
   input  logic             hold,
   input  logic [1:0]       segment,
+  input  logic             load_valid,
   input  logic             xi_valid,
   output logic [3:0]       rd_en,
   output logic [3:0][8:0]  rd_addr,
@@ -45,7 +46,7 @@ module ftr_part_stream_address (
   logic loading;
   logic [10:0] point;
 
-  // A load word may arrive with the start command itself.
+  // A registered load word may come with the start command itself.
   assign loading = (mode == MODE_LOAD) || start_load;
   assign point   = start_load ? 11'd0 : count;
 
@@ -53,10 +54,10 @@ module ftr_part_stream_address (
     case (mode)
       MODE_EDGE: step = (count < 11'd1024);
       MODE_READ: step = !hold && (count < 11'd1024);
-      default:   step = loading && xi_valid;
+      default:   step = loading && load_valid;
     endcase
     if (start_load) begin
-      step = xi_valid;
+      step = load_valid;
     end
   end
 
@@ -70,7 +71,7 @@ module ftr_part_stream_address (
       tail    <= '0;
     end else if (start_load || start_edge || start_read) begin
       mode    <= start_load ? MODE_LOAD : (start_edge ? MODE_EDGE : MODE_READ);
-      count   <= (start_load && xi_valid) ? 11'd1 : 11'd0;
+      count   <= (start_load && load_valid) ? 11'd1 : 11'd0;
       tailing <= 1'b0;
     end else if (mode != MODE_IDLE) begin
       if (step) begin
@@ -154,13 +155,14 @@ module ftr_part_stream_address (
     wr_en   = '0;
     wr_addr = '0;
     wr_sel  = '0;
-    if (loading && step) begin
-      wr_en[bank_here]   = 1'b1;
+    if (loading) begin
+      wr_en[bank_here]   = step;
       wr_addr[bank_here] = physical(2'd0, row_index({1'b0, row}, x));
-      wr_sel[bank_here]  = WSEL_XI0;
+      wr_sel[bank_here]  = WSEL_LOAD;
     end
-    if (edge_valid[EDGE_DELAY-1] && xi_valid) begin
-      wr_en[bank_edge]   = 1'b1;
+    // The returning word's place is known from the schedule, so xi_valid gates only the enable.
+    if (edge_valid[EDGE_DELAY-1]) begin
+      wr_en[bank_edge]   = xi_valid;
       wr_addr[bank_edge] = physical(segment, row_index({1'b0, edge_row}, edge_x));
       wr_sel[bank_edge]  = WSEL_XI0;
     end

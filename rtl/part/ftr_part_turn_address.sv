@@ -260,8 +260,8 @@ module ftr_part_turn_address (
 
   assign read_a_on  = read_active && (boundary || read_slot.a_valid);
   assign read_b_on  = read_active && (boundary || read_slot.b_valid);
-  assign write_a_on = write_active && xi_valid && (boundary || write_slot.a_valid);
-  assign write_b_on = write_active && xi_valid && (boundary || write_slot.b_valid);
+  assign write_a_on = write_active && (boundary || write_slot.a_valid);
+  assign write_b_on = write_active && (boundary || write_slot.b_valid);
 
   always_comb begin
     rd_en   = '0;
@@ -281,17 +281,19 @@ module ftr_part_turn_address (
   assign xo_bank0 = (boundary || !read_a_member) ? read_a.bank : read_b.bank;
   assign xo_bank1 = (boundary || !read_a_member) ? read_b.bank : read_a.bank;
 
+  // The write slots follow the read slots by a fixed delay, so xi_valid gates only the enables
+  // and stays off the address and data selects.
   always_comb begin
     wr_en   = '0;
     wr_addr = '0;
     wr_sel  = '0;
     if (write_a_on) begin
-      wr_en[write_a.bank]   = 1'b1;
+      wr_en[write_a.bank]   = xi_valid;
       wr_addr[write_a.bank] = write_a.address;
       wr_sel[write_a.bank]  = write_a_to_one ? WSEL_XI1 : WSEL_XI0;
     end
     if (write_b_on) begin
-      wr_en[write_b.bank]   = 1'b1;
+      wr_en[write_b.bank]   = xi_valid;
       wr_addr[write_b.bank] = write_b.address;
       wr_sel[write_b.bank]  = write_a_to_one ? WSEL_XI0 : WSEL_XI1;
     end
