@@ -1,0 +1,27 @@
+# Views of the partition for the top: the LEF abstract, or the Liberty of one corner
+source [file dirname [info script]]/setup.tcl
+set view_dir $build_dir/abstract
+file mkdir $view_dir
+set corner [env_or CORNER ""]
+
+if {$corner eq ""} {
+  read_db $build_dir/place.odb
+
+  # Signal layers are closed over the whole partition until it is routed; Metal5 and
+  # TopMetal1 keep only the grid's shapes, which leaves the corridor to the top
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_factor 0 $view_dir/$design.lef
+} else {
+  # One corner a session, so that each view keeps its own clock-to-output; the clock
+  # port has no driving cell here, which would otherwise enter every arc
+  set ::env(SDC_TIMING_VIEW) 1
+  set corners [list $corner]
+  load_stage place
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+}

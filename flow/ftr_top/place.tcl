@@ -1,0 +1,58 @@
+source [file dirname [info script]]/setup.tcl
+load_stage pdn
+set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf*}
+
+# Global placement, first for the shared ties and the scan chains; the TDO flop stays in the
+# west margin
+set density 0.70
+global_placement -skip_io -density $density
+share_ties sg13g2_tiehi 8 20
+
+# Chain k ends in chain k mod 2 of partition k div 2, whose output drives scan_out[k]
+set parts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $part_master} {
+    lappend parts [$inst getName]
+  }
+}
+set parts [lsort $parts]
+set ends {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend ends [list [lindex $parts [expr {$chain / 2}]] "scan_in\[[expr {$chain % 2}]\]"]
+}
+stitch_scan_chains $scan_enable $scan_inputs $ends $scan_exclude $synchronizer_first_stages $scan_domain
+for {set chain 0} {$chain < 8} {incr chain} {
+  scan_connect_output [lindex $parts [expr {$chain / 2}]] "scan_out\[[expr {$chain % 2}]\]" "scan_out\[$chain\]"
+}
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# The channels between partitions take the top's repeaters, not its logic: they are closed
+# to global placement and opened again for repair_design's buffers
+set block [ord::get_db_block]
+set channels {}
+foreach column {0 1 2 3} {
+  set west [expr {$column < 2 ? $part_x($column) + $part_width : $part_x($column) - $channel_width}]
+  lappend channels [odb::dbBlockage_create $block [ord::microns_to_dbu $west] 0 \
+    [ord::microns_to_dbu [expr {$west + $channel_width}]] [ord::microns_to_dbu $core_top]]
+}
+global_placement -density $density -timing_driven -routability_driven
+foreach channel $channels {
+  odb::dbBlockage_destroy $channel
+}
+
+# Electrical repair at the slow corner
+estimate_parasitics -placement
+repair_design_free $test_controls
+report_figures global
+
+# Legal placement, then a second electrical pass over what legalization moved
+detailed_placement
+estimate_parasitics -placement
+repair_design_free $test_controls
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+report_figures place
+save_stage place
+write_def $build_dir/place.def

@@ -1,0 +1,53 @@
+# Top settings shared by every stage
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/lib/flow.tcl
+source $flow_dir/lib/outline.tcl
+source $flow_dir/lib/scan.tcl
+
+set design ftr_top
+set build_dir [env_or BUILD_DIR build/ftr_top]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set sdc_file [env_or SDC flow/sdc/ftr_top.sdc]
+set_thread_count [env_or THREADS 4]
+set corners {slow fast}
+
+# Macros: the weight and mask SRAMs in T, and the partition's views from its placed database
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set weight_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set mask_master RM_IHPSG13_1P_256x16_c2_bm_bist
+set part_master ftr_part
+set part_view_dir [env_or PART_VIEWS build/ftr_part/abstract]
+foreach corner {slow typ fast} {
+  set extra_libs($corner) [list $part_view_dir/ftr_part_$corner.lib]
+}
+set sram_halo_side [sites 16]
+set sram_halo_pins [rows 3]
+
+# Signals on Metal1 to TopMetal1; TopMetal2 belongs to the chip
+set signal_layers Metal2-TopMetal1
+set supply_layer TopMetal1
+
+# Core below the north margin, which holds the supply collectors
+set core_top [microns [expr {$die_height - [rows $north_margin_rows]}]]
+
+# Pins: slope, clock and reset over the P1/T channel on the north edge, phase over the
+# T/P2 channel on the south edge, register port, TAP and scan on the west edge
+set north_channel_pins {clk rst_n slope_*}
+set south_channel_pins {phase_*}
+set west_pins {reg_* tap_* scan_* test_mode}
+set tdo_port tap_tdo
+
+# Scan: chain k runs through the top's flops and then through chain k mod 2 of partition
+# k div 2; the TAP controller stays out of the chains
+set scan_enable scan_en
+set test_controls {scan_en test_mode}
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set scan_exclude {u_tap.*}
+set synchronizer_first_stages {*.meta_reg *.meta?*_reg}
+set scan_domain "clk rise"

@@ -1,0 +1,27 @@
+# Strip outline shared by the top and the partitions
+set row_height 3.78
+set site_width 0.48
+
+proc sites {count} { return [expr {round($count * $::site_width * 1000) / 1000.0}] }
+proc rows {count} { return [expr {round($count * $::row_height * 1000) / 1000.0}] }
+proc microns {value} { return [expr {round($value * 1000) / 1000.0}] }
+
+# Die: a 4:1 strip a whole number of rows high
+set die_rows 290
+set north_margin_rows 15
+set die_height [rows $die_rows]
+set die_width [sites [expr {round(4 * $die_height / $site_width)}]]
+
+# Columns from west to east: margin, P0, P1, T, P2, P3
+set west_margin [sites 63]
+set channel_width [sites 73]
+set part_width [sites 1771]
+set part_height [rows [expr {$die_rows - $north_margin_rows}]]
+set part_y 0.0
+set t_width [microns [expr {$die_width - $west_margin - 4 * $part_width - 4 * $channel_width}]]
+
+set part_x(0) $west_margin
+set part_x(1) [microns [expr {$part_x(0) + $part_width + $channel_width}]]
+set t_x [microns [expr {$part_x(1) + $part_width + $channel_width}]]
+set part_x(2) [microns [expr {$t_x + $t_width + $channel_width}]]
+set part_x(3) [microns [expr {$part_x(2) + $part_width + $channel_width}]]

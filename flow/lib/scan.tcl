@@ -1,0 +1,187 @@
+# Scan chains stitched by placement, with lockup latches between clock domains and edges
+
+# Flops grouped by clock and active edge; each group is ordered along horizontal strips,
+# alternately west to east and east to west, from the south edge up
+proc scan_order {exclude strip_height} {
+  set block [ord::get_db_block]
+  set strip [ord::microns_to_dbu $strip_height]
+  set order {}
+  set seen {}
+  set clocks {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_name $clock]
+  }
+  foreach clock [lsort $clocks] {
+    foreach edge {rise fall} {
+      set members {}
+      foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+        if {[dict exists $seen [$inst getName]]} continue
+        set skip 0
+        foreach pattern $exclude {
+          if {[string match $pattern [$inst getName]]} {
+            set skip 1
+          }
+        }
+        if {$skip} continue
+        dict set seen [$inst getName] 1
+        lassign [$inst getLocation] x y
+        set band [expr {$y / $strip}]
+        set key [expr {$band % 2 ? -$x : $x}]
+        lappend members [list $band $key $inst]
+      }
+      foreach member [lsort -integer -index 0 [lsort -integer -index 1 $members]] {
+        lappend order [list "$clock $edge" [lindex $member 2]]
+      }
+    }
+  }
+  return $order
+}
+
+proc scan_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A latch open while the launching clock is low holds the data for half a cycle
+proc scan_lockup {name data clock_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dllrq_1]
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect $clock_net
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_high]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+  return $out
+}
+
+# The end of a chain is a port or an instance pin ({instance pin}). The RTL ties both low:
+# the tie cell goes once nothing else hangs on it, and a buffer drives a port.
+proc scan_connect_end {end data buffer_name} {
+  set block [ord::get_db_block]
+  if {[llength $end] == 2} {
+    set iterm [[$block findInst [lindex $end 0]] findITerm [lindex $end 1]]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $data
+  } else {
+    set old [[$block findBTerm $end] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $buffer_name]
+    [$buffer findITerm A] connect $data
+  }
+  set loads [llength [$old getBTerms]]
+  foreach other [$old getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[llength $end] == 2 && $loads == 0 || [llength $end] == 1 && $loads == 1} {
+    foreach driver [$old getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+        error "scan end $end is driven by [$inst getName], not by a tie cell"
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[llength $end] == 1} {
+    [$buffer findITerm X] connect $old
+  }
+}
+
+# Scan flops left out of the chains hold their scan inputs low
+proc scan_tie_excluded {exclude} {
+  set block [ord::get_db_block]
+  set tielo [[ord::get_db] findMaster sg13g2_tielo]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    foreach pattern $exclude {
+      if {[string match $pattern [$inst getName]]} {
+        set tie [odb::dbInst_create $block $tielo scan_tie_$count]
+        set low [odb::dbNet_create $block scan_tie_$count]
+        [$tie findITerm L_LO] connect $low
+        [$inst findITerm SCD] connect $low
+        [$inst findITerm SCE] connect $low
+        incr count
+        break
+      }
+    }
+  }
+  puts "scan exclusions: $count flops"
+}
+
+# Stitch the flops into chains from the scan_in ports to the ends, which are scan_out ports
+# or the scan inputs of the partitions' chains
+proc stitch_scan_chains {enable_port in_ports out_ports exclude no_chain_end {end_domain ""} {strip_height 75}} {
+  set block [ord::get_db_block]
+  set order [scan_order $exclude $strip_height]
+  set chains [llength $in_ports]
+  set length [expr {([llength $order] + $chains - 1) / $chains}]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set latches 0
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    # A chain never ends on a synchronizer's first stage
+    set last [lindex $members end 1]
+    foreach pattern $no_chain_end {
+      if {[string match $pattern [$last getName]]} {
+        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+      }
+    }
+
+    set data [[$block findBTerm [lindex $in_ports $chain]] getNet]
+    set group ""
+    set previous ""
+    foreach member $members {
+      lassign $member key inst
+      if {$group ne "" && $key ne $group} {
+        set clock_net [[$previous findITerm CLK] getNet]
+        set data [scan_lockup scan_lockup_${chain}_$latches $data $clock_net]
+        incr latches
+      }
+      [$inst findITerm SCD] connect $data
+      [$inst findITerm SCE] connect $enable
+      set data [scan_net [$inst findITerm Q] scan_q_[$inst getId]]
+      set group $key
+      set previous $inst
+    }
+
+    # A partition's chain runs in end_domain, so a chain that enters it from another gets a lockup
+    if {[llength [lindex $out_ports $chain]] == 2 && $group ne $end_domain} {
+      set data [scan_lockup scan_lockup_${chain}_$latches $data [[$previous findITerm CLK] getNet]]
+      incr latches
+    }
+    scan_connect_end [lindex $out_ports $chain] $data scan_out_buffer_$chain
+    puts "scan chain $chain: [llength $members] flops, [lindex $in_ports $chain] to [join [lindex $out_ports $chain] /]"
+  }
+  puts "scan lockup latches: $latches"
+  scan_tie_excluded $exclude
+}
+
+# A partition's chain output drives the top's scan_out port in place of the RTL's tie
+proc scan_connect_output {inst pin port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+  }
+  set iterm [[$block findInst $inst] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
