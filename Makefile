@@ -26,7 +26,7 @@ TOP_SETUP := flow/ftr_top/setup.tcl $(wildcard flow/lib/*.tcl)
 PART_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach m,$(PART_MACROS),$(SRAM_LEF)/$(m).lef)
 TOP_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach m,$(TOP_MACROS),$(SRAM_LEF)/$(m).lef) $(PART)/abstract/ftr_part.lef
 
-.PHONY: all synth-part sizing-part floorplan-part pdn-part place-part abstract-part check-part \
+.PHONY: all ci synth-part sizing-part floorplan-part pdn-part place-part abstract-part check-part \
         synth-top floorplan-top pdn-top place-top check-top ci-flow clean
 .DELETE_ON_ERROR:
 
@@ -110,6 +110,10 @@ check-top: $(TOP)/place.odb
 
 # Partition through placement with the flow checks, for CI
 ci-flow: check-part
+
+# Every check of a landing: model tests, benches, the partition's flow, early sign-off of both levels
+ci:
+	THREADS=$(THREADS) tests/ci.sh
 
 clean:
 	rm -rf $(PART) $(TOP)

@@ -3,7 +3,9 @@
   "files": [
     "rtl/common/ftr_pkg.sv",
     "rtl/part/ftr_part_pkg.sv",
-    "rtl/common/ftr_*.sv",
+    "rtl/common/ftr_clock_gate.sv",
+    "rtl/common/ftr_mbist.sv",
+    "rtl/common/ftr_sram_512x32.sv",
     "rtl/part/*.sv"
   ],
   "inc": [],
@@ -22,6 +24,10 @@
   "bench": {
     "top": "ftr_top_tb",
     "files": [
+      "rtl/common/ftr_sram_512x64.sv",
+      "rtl/common/ftr_sram_256x16.sv",
+      "rtl/common/ftr_sync.sv",
+      "rtl/common/ftr_reset_sync.sv",
       "rtl/top/*.sv",
       "tb/*.sv"
     ],

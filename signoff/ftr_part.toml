@@ -10,6 +10,13 @@ gds = "build/ftr_part/final/ftr_part.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# the top's memories, for the top-level bench that tests the partition where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 # exchange, weights, sequencer and MBIST to and from the top's registers: one register-to-register
 # cycle each, shared 5.0 ns outside and 3.08 ns inside (specification, partition port budgets)
 [[timing.port]]
@@ -64,3 +71,8 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the SRAM wrapper's single-port assertion must stop the bench on a wrong butterfly schedule
+[[fault]]
+patch = "tests/faults/no_span_one_bubble.patch"
+fails = "bench"

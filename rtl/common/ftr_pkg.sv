@@ -14,11 +14,11 @@ package ftr_pkg;
   localparam logic [3:0] PASS_EDGE     = 4'd9;
   localparam logic [3:0] PASS_READ     = 4'd10;
 
-  // per-stage right shifts, element s is stage s of the pass (written s5 first)
-  localparam logic [5:0][1:0] SHIFT_ROW_FWD = {2'd1, 2'd1, 2'd1, 2'd1, 2'd1, 2'd2};
-  localparam logic [5:0][1:0] SHIFT_COL_FWD = {2'd1, 2'd1, 2'd0, 2'd1, 2'd1, 2'd1};
-  localparam logic [5:0][1:0] SHIFT_COL_INV = {2'd0, 2'd1, 2'd0, 2'd0, 2'd0, 2'd0};
-  localparam logic [5:0][1:0] SHIFT_ROW_INV = {2'd0, 2'd1, 2'd0, 2'd0, 2'd0, 2'd0};
+  // per-stage right shifts, two bits a stage, stage 0 in the low bits
+  localparam logic [11:0] SHIFT_ROW_FWD = 12'b01_01_01_01_01_10;
+  localparam logic [11:0] SHIFT_COL_FWD = 12'b01_01_00_01_01_01;
+  localparam logic [11:0] SHIFT_COL_INV = 12'b00_01_00_00_00_00;
+  localparam logic [11:0] SHIFT_ROW_INV = 12'b00_01_00_00_00_00;
 
   // filter product shift; fill slopes are stored at a quarter scale, so later iterations shift two bits less
   localparam int FILTER_SHIFT_FIRST = 15;

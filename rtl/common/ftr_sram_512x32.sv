@@ -54,9 +54,9 @@ module ftr_sram_512x32 (
     end
   end
 
-  // single-port rule
+  // single-port rule; the request flops have no reset, so unknown values before the first request pass
   always_ff @(posedge clk) begin
-    assert (!(rd_en && wr_en))
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1))
       else $error("ftr_sram_512x32: read and write requested in one cycle");
   end
 

@@ -1,0 +1,216 @@
+===========================
+Wenatchee-FTR design review
+===========================
+
+The plan was reviewed against the requirements before design work began. R1 to R8 are its
+serious findings and M1 to M9 its minor ones. A second review later worked six more cases
+through the plan (S1 to S6). Every fix below is part of the specification and is built into
+the RTL, the constraints or the floorplan.
+
+The covers that exist are the model's tests (``tests/test_model.py``, 29 tests, each of 18
+deliberate faults caught by at least one of them), the bench runs workload, frame (the frame,
+lowmode, ramp and tilt cases, tilt with backpressure), regwrite, resets (the framing cases
+included) and mbist, the SRAM wrapper's assertion, live in every bench run, and the first
+placement run of both levels with its floorplan, grid and sizing checks. A cover marked
+planned has not run yet. That includes the clock tree, routing, IR, EM, signoff timing, the
+four-state simulation and the scan shift simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Halving every stage of both transforms loses 12 bits. A low-order phase of amplitude
+       1,000 comes out below one LSB, the fill slopes round to zero, and full-scale random
+       slopes still overflow once (a - b) is rotated by 45 degrees.
+     - serious
+     - Per-pass shift schedules set by the model from three extremes, saturation at every
+       rounding point, the edge shift restoring the round trip, and the phase format and
+       error bound in the specification. No rounding point saturates in the model's 61
+       extreme runs.
+     - Model tests, with the overflow analysis and the comparison with the double-precision
+       iteration. Bench workload and frame runs (lowmode among them) checked bit for bit
+       against the model.
+   * - R2
+     - A bank chosen by even or odd x puts x = 0 and x = 32 of one butterfly in one SRAM,
+       and a class taken from the frequency changes in the corner turn, so half the
+       landings hit the bank being read.
+     - serious
+     - Class and member on stored positions, member as the parity of all position bits, the
+       read class alternating every cycle in a turn with the odd 5-cycle latency, and
+       stage-major order.
+     - SRAM wrapper assertion in every bench run. A run with a deliberately wrong schedule,
+       to see the assertion fail, is planned.
+   * - R3
+     - An in-place edge update in raster order reads and writes one member 5 or 6 cycles
+       apart, which collides on about half the points and costs about 450 cycles.
+     - serious
+     - x visited in pairs with the member alternating every cycle, and an odd read-to-write
+       delay of 9 cycles.
+     - Wrapper assertion. The bench's workload run measured 15,664 cycles an iteration
+       against the limit of 17,000.
+   * - R4
+     - A 64-bit weight written through a 32-bit port can be used half written by the filter,
+       and a mask changed after iteration 1 leaves P0 built from the old mask.
+     - serious
+     - A 64-bit staging register, so an entry is one SRAM write. Weight and mask accesses
+       during a frame are refused (S2), and the hold bit makes a set change between frames
+       (S4).
+     - Bench regwrite run, with weight and mask accesses in every pass of an update_a frame
+       and the update_b set loaded under hold for the next frame, both checked against the
+       model.
+   * - R5
+     - At 300 rows and 4:1, four partitions at 52% and a T wide enough for its SRAM leave too
+       little area for a realistic cell, so the strip leaves 4:1 or T becomes narrower than
+       its SRAM.
+     - serious
+     - The outline follows from the placed cell area at 52%, 4:1 and whole rows, with a floor
+       of 288 rows set by the macros. The working floorplan has 290 rows, and the outline
+       will be fixed at RTL freeze, which has not been declared.
+     - First placement run at 50.5% in the partition, before the clock tree. Floorplan check
+       script on the placed design.
+   * - R6
+     - The weight SRAMs cover 98% of T's north and south edges and block the lower four
+       metals, so slope, clk and phase pins above and below T have no route.
+     - serious
+     - Slope pins, rst_n and clk over the P1/T channel on the north edge, phase pins over the
+       T/P2 channel on the south edge.
+     - Floorplan check script for pin sides in the first placement run. Top global route
+       without overflow at the pins (planned).
+   * - R7
+     - TDO launches on the falling edge of tap_tck, and a 50 ns output delay against the next
+       rising edge leaves about -2 ns after the route to the west edge.
+     - serious
+     - The 50 ns counted from the falling edge with a written reason, and the TDO flop fixed
+       in the west margin.
+     - The bench's TDO monitor, which fails any change away from the falling edge, in the
+       mbist and resets runs. Top timing in every mode and corner (planned).
+   * - R8
+     - One TopMetal1 collector feeding straps of both nets shorts VDD to VSS, top straps over
+       the whole die overlap the partitions' grids, and Metal5 straps run parallel to the
+       rails they should feed.
+     - serious
+     - Two collectors on different layers in the north margin (VDD on 20 um of TopMetal1,
+       VSS on 54.7 um of Metal5, 169 TopVia1 cuts a VSS pin). Partition straps end as its
+       pins, TopMetal1 via stacks reach the rails, and Metal5 is used only over SRAM supply
+       pins. Whether the 15-row margin meets the top's IR share is open (see the
+       specification).
+     - Grid check on VDD and VSS at both levels in the first placement run. LVS, IR and EM
+       at both levels (planned).
+   * - M1
+     - One fail bit per partition cannot name the failing SRAM.
+     - minor
+     - bist_fail[3:0] per partition, 19 fail bits at the TAP.
+     - Bench mbist run, with a forced failure at every SRAM position.
+   * - M2
+     - The second multiplier saves about 380 cycles, not 1,000, because the filter is
+       bank-limited.
+     - minor
+     - Recorded in the specification. As built it saves 379 cycles (FILTER 1,039 against 660),
+       and the sizing rule keeps one multiplier.
+     - Sizing check in the first placement run (17,733 cells with one, 29,647 with two).
+   * - M3
+     - The SRAM read path keeps about 0.8 ns after scan and OCV, and the SRAM inputs need up
+       to 0.9 ns of hold at the slow corner.
+     - minor
+     - SRAM clocks about 0.6 ns ahead of their registers, held within 0.3 ns. The weight
+       SRAMs' MBIST compare now takes the raw output from a register first.
+     - First placement run with ideal clocks (estimates): partition setup +0.311 ns, top
+       -0.510 ns on the weight SRAM output before the compare fix. Clock tree with the
+       offset and the flat clock script (planned).
+   * - M4
+     - The Metal5 count over P1 left out the register port and TAP wires.
+     - minor
+     - Count corrected to about 440 wires against about 1,100 free tracks.
+     - Top global route (planned).
+   * - M5
+     - Partitions leave reset a cycle after the top, reset synchronizers in the chains reset
+       flops during shift, asynchronously reset SRAM pin flops can corrupt a word, and a
+       synchronized TAP reset release ignores the first TCK edges.
+     - minor
+     - slope_ready low and the sequencer idle until the partitions are out of reset, raw
+       resets in test_mode, no asynchronous reset on functional SRAM pin flops, and the TAP
+       release specified as two absorbed edges.
+     - Bench resets run, with each reset alone in mid-traffic and an access in the first
+       cycle after it. Scan shift simulation and four-state simulation (planned).
+   * - M6
+     - The in-place edge update overwrites phi(y, 0) before x = 63 needs it, and phase
+       differences need 17 bits.
+     - minor
+     - phi(y, 0) kept in a register for each partition, differences saturated.
+     - Bench frame run on the ramp case. The model's tests on the overload case, which
+       produces 17-bit differences.
+   * - M7
+     - Setup was timed only at the slow corner.
+     - minor
+     - Setup and hold at every corner.
+     - Signoff timing at the slow and fast corners (planned).
+   * - M8
+     - The locked ceiling of 30,000 cells does not stop a partition beyond the 20,000-cell
+       limit for a second multiplier.
+     - minor
+     - No change to the lock, since the ceiling is twice the estimate because synthesis
+       settings alone move the count by half. The sizing check enforces the limit.
+     - Sizing check in the first placement run, which passes with MULTIPLIERS = 1.
+   * - M9
+     - The requirements describe whole-grid ping-pong between stages, but the plan runs the
+       stages in place.
+     - minor
+     - Kept, because a whole-grid ping-pong fills all 2048 words of a partition with two
+       copies of its quarter grid and leaves no room for P0. The in-place scheme needs
+       256 + 128 + 128 words a bank, exactly the 512-word macro.
+     - The specification's section on the departure. The README's note (planned).
+   * - S1
+     - Fill slopes stored at the measured slopes' scale clip on any tilt above 0.38 of full
+       scale. At full scale the final slope inside the pupil is 0.125c, where the textbook
+       iteration gives 0.227c.
+     - serious
+     - Settled by storing the fill slopes at a quarter scale, with FILTER_SHIFT_LATER =
+       FILTER_SHIFT_FIRST - 2 and a full-scale pupil tilt among the model's extremes. The
+       model now gives 0.2262c against the textbook's 0.2275c.
+     - Model tests. Bench frame run on the tilt case, with backpressure, against the model.
+   * - S2
+     - A weight write withheld during a frame hangs the register port when the slope burst
+       stops part way, so not even status can be read.
+     - serious
+     - Settled by acknowledging weight and mask accesses during a frame or MBIST at once,
+       performing nothing and setting STATUS.refused. The port never withholds ack.
+     - Bench regwrite run, with accesses refused throughout a frame, the slope burst
+       included, and STATUS read after each.
+   * - S3
+     - After rst_n is pulsed in mid-burst, the centroider resumes mid-frame and every later
+       frame is shifted by the same number of points.
+     - serious
+     - Settled by making slope_last the frame boundary. A frame whose slope_last does not
+       come with word 4095 is dropped and counted in STATUS.dropped.
+     - Bench resets run, with rst_n pulsed in mid-burst and short and long bursts.
+   * - S4
+     - A weight reload that runs past the gap between frames leaves a frame with some old and
+       some new entries.
+     - serious
+     - Settled by CONTROL.hold, which keeps new frames from starting until the host clears
+       it.
+     - Bench regwrite run, with hold set during a frame and the next set loaded while the
+       next frame's first word waits at the port.
+   * - S5
+     - reg_rst_n during a write clears address and data while the synchronized request is
+       still high in the core, so zeros are written to the wrong entry.
+     - serious
+     - Settled by staging, address and write-type registers without reset, held until the
+       request has dropped in the core. The reset release (80 ns) outlasts the request's fall
+       (25 ns).
+     - Bench resets run, pulsing reg_rst_n at eight points of weight and mask writes.
+       Crossing check (planned).
+   * - S6
+     - Accesses and slope words accepted during MBIST are lost, a burst during MBIST produces
+       a meaningless phase map, and the weights read zero afterwards.
+     - serious
+     - Settled by starting MBIST only when idle, keeping slope_ready low and refusing weight
+       and mask accesses while it is pending or running, and setting the hold bit.
+     - Bench mbist run, with a start request during a frame, slope_ready checked low after
+       the run until hold is cleared, and a core reset during a run.
