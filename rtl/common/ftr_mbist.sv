@@ -3,9 +3,9 @@
 // A start pulse runs w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0 over every word with
 // solid data backgrounds, one access a cycle, and raises done when the macro is back on its
 // functional port. bist_en rises one idle cycle before the first access and falls one idle
-// cycle after the last, as the macro requires around a change of A_BIST_EN. Read data is
-// compared in two registered steps (4-bit group mismatch, then the sticky fail), because the
-// raw macro output arrives late in the cycle.
+// cycle after the last, as the macro requires around a change of A_BIST_EN. The raw macro
+// output arrives late in the cycle, so it is registered as it is and compared one cycle later
+// in 4-bit groups, whose mismatch bits then set the sticky fail.
 module ftr_mbist #(
   parameter int ADDR_W = 9,
   parameter int DATA_W = 32
@@ -33,6 +33,7 @@ module ftr_mbist #(
     S_ISSUE,
     S_DRAIN,
     S_LEAVE,
+    S_COMPARE,
     S_FINISH
   } state_t;
 
@@ -98,6 +99,9 @@ module ftr_mbist #(
           state <= S_LEAVE;
         end
         S_LEAVE: begin
+          state <= S_COMPARE;
+        end
+        S_COMPARE: begin
           state <= S_FINISH;
         end
         S_FINISH: begin
@@ -136,7 +140,7 @@ module ftr_mbist #(
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
     end else begin
-      bist_en  <= (state == S_IDLE) ? start : (state != S_LEAVE && state != S_FINISH);
+      bist_en  <= (state == S_IDLE) ? start : (state == S_ISSUE || state == S_DRAIN);
       bist_men <= (state == S_ISSUE);
       bist_wen <= (state == S_ISSUE) && do_write;
       bist_ren <= (state == S_ISSUE) && do_read;
@@ -154,27 +158,40 @@ module ftr_mbist #(
 
   assign bist_din = {DATA_W{din_one}};
 
+  // read data register, nothing in front of it
+  logic [DATA_W-1:0] dout_q;
+
+  always_ff @(posedge clk) begin
+    dout_q <= bist_dout;
+  end
+
   // compare pipeline
-  logic              check;
-  logic              check_one;
-  logic [GROUPS-1:0] mismatch;
+  logic                check;
+  logic                check_q;
+  logic                check_one;
+  logic                check_one_q;
+  logic [GROUPS-1:0]   mismatch;
   logic [GROUPS*4-1:0] dout_padded;
   logic [GROUPS*4-1:0] expect_padded;
 
-  assign dout_padded   = (GROUPS * 4)'(bist_dout);
-  assign expect_padded = (GROUPS * 4)'({DATA_W{check_one}});
+  assign dout_padded   = (GROUPS * 4)'(dout_q);
+  assign expect_padded = (GROUPS * 4)'({DATA_W{check_one_q}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check     <= 1'b0;
-      check_one <= 1'b0;
-      mismatch  <= '0;
-      fail      <= 1'b0;
+      check       <= 1'b0;
+      check_q     <= 1'b0;
+      check_one   <= 1'b0;
+      check_one_q <= 1'b0;
+      mismatch    <= '0;
+      fail        <= 1'b0;
     end else begin
-      check     <= bist_men && bist_ren && !bist_wen;
-      check_one <= expect_one;
+      check       <= bist_men && bist_ren && !bist_wen;
+      check_q     <= check;
+      check_one   <= expect_one;
+      check_one_q <= check_one;
       for (int g = 0; g < GROUPS; g++) begin
-        mismatch[g] <= check && (|(dout_padded[4*g +: 4] ^ expect_padded[4*g +: 4]));
+        mismatch[g] <= check_q && (|(dout_padded[4*g +: 4] ^ expect_padded[4*g +: 4]));
       end
       if (state == S_IDLE && start) begin
         fail <= 1'b0;

@@ -13,8 +13,8 @@ module ftr_edge_lane (
   input  logic        stream_enable,
 
   input  logic        xo_valid,
-  input  logic [31:0] xo_data0,
-  input  logic [31:0] xo_data1,
+  input  logic [15:0] phi,
+  input  logic [15:0] phi_below,
 
   output logic        fetch_req,
   output logic [5:0]  fetch_word,
@@ -84,8 +84,8 @@ module ftr_edge_lane (
   always_ff @(posedge clk) begin
     stage_row[0]  <= count[9:6];
     stage_x[0]    <= arrive_x;
-    stage_phi[0]  <= xo_data0[15:0];
-    capture_below <= xo_data1[15:0];
+    stage_phi[0]  <= phi;
+    capture_below <= phi_below;
     for (int s = 1; s < 6; s++) begin
       stage_row[s] <= stage_row[s-1];
       stage_x[s]   <= stage_x[s-1];
@@ -115,8 +115,11 @@ module ftr_edge_lane (
   logic signed [15:0] match_phi;
   logic               point_wraps;
 
-  assign want        = {stage_row[2][0], stage_x[2] + 6'd1};
-  assign point_wraps = (stage_x[2] == 6'd63);
+  // taken from stage 1, so the compare starts from a flop
+  always_ff @(posedge clk) begin
+    want        <= {stage_row[1][0], stage_x[1] + 6'd1};
+    point_wraps <= (stage_x[1] == 6'd63);
+  end
 
   always_comb begin
     match_phi = '0;
@@ -176,12 +179,15 @@ module ftr_edge_lane (
     in_pupil <= slot[point_word[0]][stage_x[2][3:0]];
   end
 
-  // x difference and result, on the xi register's input in cycle 4
-  logic signed [15:0] east;
+  // x difference and result, on the xi register's input in cycle 4. Both neighbours are
+  // differenced and the late flag picks the result, to keep the mux off the subtractor.
+  logic signed [15:0] dx_held;
+  logic signed [15:0] dx_late;
   logic signed [15:0] dx;
 
-  assign east    = neighbour_late ? stage_phi[0] : neighbour;
-  assign dx      = edge_scale(17'(east) - 17'(stage_phi[3]));
+  assign dx_held = edge_scale(17'(neighbour) - 17'(stage_phi[3]));
+  assign dx_late = edge_scale(17'(stage_phi[0]) - 17'(stage_phi[3]));
+  assign dx      = neighbour_late ? dx_late : dx_held;
   assign z_valid = stage_valid[3];
   assign z_data  = in_pupil ? 32'd0 : {stage_dy[3], dx};
 

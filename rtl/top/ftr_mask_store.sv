@@ -83,9 +83,13 @@ module ftr_mask_store (
   );
 
   // the frame schedule gives the port to one user at a time
+  logic [2:0] users;
+
+  assign users = {port_rd || port_wr, load_rd, edge_rd};
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($countones({port_rd || port_wr, load_rd, edge_rd}) <= 1)
+      assert ((users & (users - 3'd1)) == 3'd0)
         else $error("ftr_mask_store: more than one user in a cycle");
     end
   end

@@ -3,7 +3,9 @@
 // A start request from the TAP is taken on the rising edge of its synchronized level and
 // waits as pending until the block is idle. It then starts the four partitions' engines and
 // the three engines of the top in one cycle, sets CONTROL.hold, and collects the done and
-// fail bits. The top's engines run on a clock that is gated off outside an MBIST run.
+// fail bits. A request raised while the core is in reset is still high after the release,
+// so it counts as seen and is dropped. The top's engines run on a clock that is gated off
+// outside an MBIST run.
 module ftr_mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -46,6 +48,7 @@ module ftr_mbist_ctrl (
   state_t      state;
   logic        req_sync;
   logic        req_seen;
+  logic [1:0]  warm;
   logic [18:0] inject_q;
   logic [1:0]  settle;
   logic        all_done;
@@ -65,14 +68,18 @@ module ftr_mbist_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= M_IDLE;
-      req_seen    <= 1'b0;
+      req_seen    <= 1'b1;
+      warm        <= '0;
       settle      <= '0;
       part_start  <= '0;
       top_start   <= 1'b0;
       set_hold    <= 1'b0;
       status_done <= 1'b0;
     end else begin
-      req_seen   <= req_sync;
+      // The synchronizer reads 0 for two cycles after the release whatever the request is,
+      // so the level counts as seen until it has passed.
+      warm       <= {warm[0], 1'b1};
+      req_seen   <= warm[1] ? req_sync : 1'b1;
       part_start <= '0;
       top_start  <= 1'b0;
       set_hold   <= 1'b0;

@@ -159,7 +159,7 @@ module ftr_reg_core (
           state <= C_DECIDE;
         end
         C_DECIDE: begin
-          state         <= (weight_rd || mask_rd) ? C_READ1 : C_ACK;
+          state         <= state_t'((weight_rd || mask_rd) ? C_READ1 : C_ACK);
           read_was_mask <= mask_rd;
           if (refuse) begin
             refused <= 1'b1;

@@ -1,7 +1,7 @@
 // Register port front end in the reg_clk domain
 //
 // A host request is copied into the hold registers and passed to the core as a level
-// through a synchronizer; the core's acknowledge comes back the same way and raises
+// through a synchronizer. The core's acknowledge comes back the same way and raises
 // reg_ack with the read data. The hold registers have no reset and are loaded only when
 // the core has dropped its acknowledge of the previous request, so a reg_rst_n pulse can
 // never change them under a request that the core is still serving.

@@ -5,7 +5,10 @@
 // passes, each started on all partitions at once and finished when all four have pulsed
 // seq_done, and ends with the read pass of each partition in turn. The iteration and
 // workload cycle counts are taken from the seq_start of an iteration's first pass to the
-// seq_done of its inverse row pass, both cycles included.
+// seq_done of its inverse row pass, both cycles included. A frame dropped by the slope
+// input stops counting as busy at once, although its load pass may still be running.
+// The pass decodes for the crossbar, the edge update and the counters are flops of their
+// own, because seq_pass fans out to all four partitions.
 module ftr_seq (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +17,7 @@ module ftr_seq (
   input  logic        frame_start,
   input  logic        load_finished,
   input  logic        load_good,
+  input  logic        dropped,
   input  logic        frame_sent,
   input  logic [2:0]  iterations,
 
@@ -32,6 +36,7 @@ module ftr_seq (
 
   // status
   output logic        idle,
+  output logic        frame_busy,
   output logic        frame_lock,
   output logic        frame_end,
   output logic [19:0] iter_cycles,
@@ -48,7 +53,7 @@ module ftr_seq (
     Q_DRAIN
   } state_t;
 
-  // steps of one iteration; the first iteration starts at STEP_ROW_FWD
+  // iteration steps (the first iteration starts at STEP_ROW_FWD)
   localparam logic [3:0] STEP_BOUNDARY = 4'd0;
   localparam logic [3:0] STEP_EDGE     = 4'd1;
   localparam logic [3:0] STEP_ROW_FWD  = 4'd2;
@@ -68,6 +73,10 @@ module ftr_seq (
     endcase
   endfunction
 
+  function automatic logic pass_routes(input logic [3:0] pass);
+    return (pass == PASS_TURN_FWD) || (pass == PASS_TURN_INV) || (pass == PASS_BOUNDARY);
+  endfunction
+
   state_t     state;
   logic [3:0] step;
   logic [2:0] iteration;
@@ -75,10 +84,12 @@ module ftr_seq (
   logic [3:0] done_seen;
   logic       load_closed;
   logic       load_ok;
+  logic       load_dropped;
   logic [1:0] read_part;
   logic       all_done;
   logic       last_step;
   logic       last_iteration;
+  logic       iteration_begins;
 
   assign all_done       = &done_seen;
   assign last_step      = (step == STEP_ROW_INV);
@@ -87,23 +98,30 @@ module ftr_seq (
   // pass control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= Q_IDLE;
-      step            <= STEP_ROW_FWD;
-      iteration       <= 3'd1;
-      iteration_total <= 3'd4;
-      done_seen       <= '0;
-      load_closed     <= 1'b0;
-      load_ok         <= 1'b0;
-      read_part       <= '0;
-      seq_start       <= '0;
-      seq_pass        <= PASS_LOAD;
-      seq_first       <= 1'b0;
-      edge_active     <= 1'b0;
-      frame_end       <= 1'b0;
+      state            <= Q_IDLE;
+      step             <= STEP_ROW_FWD;
+      iteration        <= 3'd1;
+      iteration_total  <= 3'd4;
+      done_seen        <= '0;
+      load_closed      <= 1'b0;
+      load_ok          <= 1'b0;
+      load_dropped     <= 1'b0;
+      read_part        <= '0;
+      seq_start        <= '0;
+      seq_pass         <= PASS_LOAD;
+      seq_first        <= 1'b0;
+      edge_active      <= 1'b0;
+      frame_end        <= 1'b0;
+      route_enable     <= 1'b0;
+      edge_start       <= 1'b0;
+      edge_stream      <= 1'b0;
+      iteration_begins <= 1'b0;
     end else begin
-      seq_start <= '0;
-      frame_end <= 1'b0;
-      done_seen <= done_seen | seq_done;
+      seq_start        <= '0;
+      frame_end        <= 1'b0;
+      edge_start       <= 1'b0;
+      iteration_begins <= 1'b0;
+      done_seen        <= done_seen | seq_done;
       case (state)
         Q_IDLE: begin
           if (frame_start) begin
@@ -111,24 +129,29 @@ module ftr_seq (
             iteration_total <= iterations;
             done_seen       <= '0;
             load_closed     <= 1'b0;
+            load_dropped    <= dropped;
             seq_start       <= 4'b1111;
             seq_pass        <= PASS_LOAD;
           end
         end
         Q_LOAD: begin
+          if (dropped) begin
+            load_dropped <= 1'b1;
+          end
           if (load_finished) begin
             load_closed <= 1'b1;
             load_ok     <= load_good;
           end
           if (all_done && load_closed) begin
             if (load_ok) begin
-              state     <= Q_RUN;
-              iteration <= 3'd1;
-              step      <= STEP_ROW_FWD;
-              done_seen <= '0;
-              seq_start <= 4'b1111;
-              seq_pass  <= PASS_ROW_FWD;
-              seq_first <= 1'b1;
+              state            <= Q_RUN;
+              iteration        <= 3'd1;
+              step             <= STEP_ROW_FWD;
+              done_seen        <= '0;
+              seq_start        <= 4'b1111;
+              seq_pass         <= PASS_ROW_FWD;
+              seq_first        <= 1'b1;
+              iteration_begins <= 1'b1;
             end else begin
               state <= Q_IDLE;
             end
@@ -138,24 +161,32 @@ module ftr_seq (
           if (all_done) begin
             done_seen <= '0;
             if (!last_step) begin
-              step      <= step + 4'd1;
-              seq_start <= 4'b1111;
-              seq_pass  <= step_pass(step + 4'd1);
+              step         <= step + 4'd1;
+              seq_start    <= 4'b1111;
+              seq_pass     <= step_pass(step + 4'd1);
+              route_enable <= pass_routes(step_pass(step + 4'd1));
+              edge_stream  <= (step_pass(step + 4'd1) == PASS_EDGE);
               if (step == STEP_EDGE) begin
                 edge_active <= 1'b0;
               end
             end else if (!last_iteration) begin
-              iteration   <= iteration + 3'd1;
-              step        <= STEP_BOUNDARY;
-              seq_start   <= 4'b1111;
-              seq_pass    <= PASS_BOUNDARY;
-              seq_first   <= 1'b0;
-              edge_active <= 1'b1;
+              iteration        <= iteration + 3'd1;
+              step             <= STEP_BOUNDARY;
+              seq_start        <= 4'b1111;
+              seq_pass         <= PASS_BOUNDARY;
+              seq_first        <= 1'b0;
+              edge_active      <= 1'b1;
+              route_enable     <= 1'b1;
+              edge_stream      <= 1'b0;
+              edge_start       <= 1'b1;
+              iteration_begins <= 1'b1;
             end else begin
-              state     <= Q_READ;
-              read_part <= '0;
-              seq_start <= 4'b0001;
-              seq_pass  <= PASS_READ;
+              state        <= Q_READ;
+              read_part    <= '0;
+              seq_start    <= 4'b0001;
+              seq_pass     <= PASS_READ;
+              route_enable <= 1'b0;
+              edge_stream  <= 1'b0;
             end
           end
         end
@@ -177,27 +208,25 @@ module ftr_seq (
           end
         end
         default: begin
-          state <= Q_IDLE;
+          state        <= Q_IDLE;
+          route_enable <= 1'b0;
+          edge_stream  <= 1'b0;
         end
       endcase
     end
   end
 
   assign idle         = (state == Q_IDLE);
-  assign frame_lock   = (state == Q_LOAD) || (state == Q_RUN);
-  assign route_enable = (state == Q_RUN) && (seq_pass == PASS_TURN_FWD || seq_pass == PASS_TURN_INV || seq_pass == PASS_BOUNDARY);
-  assign edge_start   = seq_start[0] && (seq_pass == PASS_BOUNDARY);
-  assign edge_stream  = (state == Q_RUN) && (seq_pass == PASS_EDGE);
+  assign frame_busy   = (state != Q_IDLE) && !(state == Q_LOAD && load_dropped);
+  assign frame_lock   = (state == Q_LOAD && !load_dropped) || (state == Q_RUN);
   assign read_select  = (state == Q_READ) ? (4'b0001 << read_part) : 4'b0000;
 
   // cycle counters
   logic [19:0] iter_count;
   logic [19:0] work_count;
   logic [19:0] iter_max;
-  logic        iteration_begins;
   logic        iteration_ends;
 
-  assign iteration_begins = seq_start[0] && (seq_pass == PASS_BOUNDARY || (seq_pass == PASS_ROW_FWD && seq_first));
   assign iteration_ends   = (state == Q_RUN) && all_done && last_step;
 
   function automatic logic [19:0] saturating_increment(input logic [19:0] value);

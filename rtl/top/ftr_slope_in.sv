@@ -1,11 +1,11 @@
-// Slope input: frame framing, pupil masking and the load path into the partitions
+// Slope input: framing, pupil masking and the load path into the partitions
 //
 // Words are accepted in raster order and sent, masked by the pupil, to the partition that
-// holds their row. slope_last is the frame boundary: an early slope_last makes us fill the
-// partitions' load with zero words and drop the frame, and a word 4095 without slope_last
-// drops the frame and discards words up to the next slope_last. The mask word for a group of
-// 16 points is read when the group's first word is taken, so the word pipeline is three
-// stages deep to meet the SRAM data.
+// holds their row. An early slope_last drops the frame, and we then fill the partitions'
+// load passes with zero words so that they finish. A word 4095 without slope_last also
+// drops the frame, and the words up to the next slope_last are discarded. The mask word of
+// each group of 16 points is read with the group's first word, so the word pipeline is
+// three stages deep to meet the SRAM data.
 module ftr_slope_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +22,7 @@ module ftr_slope_in (
   output logic        load_finished,
   output logic        load_good,
   output logic        active,
+  output logic        loading,
   output logic        dropped,
 
   // mask SRAM read
@@ -139,7 +140,8 @@ module ftr_slope_in (
     end
   end
 
-  assign active = (state != S_IDLE);
+  assign active  = (state != S_IDLE);
+  assign loading = (state == S_LOAD);
 
   // Mask read for each group of 16 points, issued with the group's first word.
   assign mask_rd_en   = take && (state == S_IDLE || state == S_LOAD) && (point[3:0] == 4'd0);

@@ -227,6 +227,7 @@ module ftr_top (
   logic        frame_start;
   logic        load_finished;
   logic        load_good;
+  logic        dropped;
   logic        frame_sent;
   logic [2:0]  iterations;
   logic        route_enable;
@@ -235,6 +236,7 @@ module ftr_top (
   logic        edge_stream;
   logic [3:0]  read_select;
   logic        seq_idle;
+  logic        frame_busy;
   logic        frame_lock;
   logic        frame_end;
   logic [19:0] iter_cycles;
@@ -246,6 +248,7 @@ module ftr_top (
     .frame_start    (frame_start),
     .load_finished  (load_finished),
     .load_good      (load_good),
+    .dropped        (dropped),
     .frame_sent     (frame_sent),
     .iterations     (iterations),
     .seq_start      (seq_start),
@@ -258,6 +261,7 @@ module ftr_top (
     .edge_stream    (edge_stream),
     .read_select    (read_select),
     .idle           (seq_idle),
+    .frame_busy     (frame_busy),
     .frame_lock     (frame_lock),
     .frame_end      (frame_end),
     .iter_cycles    (iter_cycles),
@@ -267,7 +271,7 @@ module ftr_top (
   // slope input
   logic        frame_allowed;
   logic        slope_active;
-  logic        dropped;
+  logic        slope_loading;
   logic        load_mask_rd;
   logic [7:0]  load_mask_addr;
   logic [15:0] mask_rdata;
@@ -291,6 +295,7 @@ module ftr_top (
     .load_finished(load_finished),
     .load_good    (load_good),
     .active       (slope_active),
+    .loading      (slope_loading),
     .dropped      (dropped),
     .mask_rd_en   (load_mask_rd),
     .mask_rd_addr (load_mask_addr),
@@ -466,8 +471,8 @@ module ftr_top (
     .hold_wdata     (hold_wdata),
     .rdata          (core_rdata),
     .pending        (port_pending),
-    .lock           (frame_lock || slope_active || mbist_active),
-    .busy           (!seq_idle || slope_active),
+    .lock           (frame_lock || slope_loading || mbist_active),
+    .busy           (frame_busy || slope_loading),
     .mbist_active   (mbist_active),
     .core_ready     (parts_ready),
     .dropped        (dropped),

@@ -60,12 +60,20 @@ module ftr_xbar (
   end
 
   // one source per destination
+  logic [4:0] sources  [4];
+  logic [3:0] conflict;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      sources[d]  = {local_valid[d], hit[d]};
+      conflict[d] = |(sources[d] & (sources[d] - 5'd1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int d = 0; d < 4; d++) begin
-        assert ($countones({local_valid[d], hit[d]}) <= 1)
-          else $error("ftr_xbar: destination %0d has more than one source", d);
-      end
+      assert (conflict == 4'd0)
+        else $error("ftr_xbar: more than one source for destinations %b", conflict);
     end
   end
 
