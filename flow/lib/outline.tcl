@@ -6,8 +6,9 @@ proc sites {count} { return [expr {round($count * $::site_width * 1000) / 1000.0
 proc rows {count} { return [expr {round($count * $::row_height * 1000) / 1000.0}] }
 proc microns {value} { return [expr {round($value * 1000) / 1000.0}] }
 
-# Die: a 4:1 strip a whole number of rows high
-set die_rows 290
+# Die: a 4:1 strip a whole number of rows high. 298 rows hold the partitions near 50% until
+# the outline is fixed at RTL freeze (290 rows reached 52.4% once the RTL grew).
+set die_rows 298
 set north_margin_rows 15
 set die_height [rows $die_rows]
 set die_width [sites [expr {round(4 * $die_height / $site_width)}]]
