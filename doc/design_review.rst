@@ -70,10 +70,11 @@ four-state simulation and the scan shift simulation.
        its SRAM.
      - serious
      - The outline follows from the placed cell area at 52%, 4:1 and whole rows, with a floor
-       of 288 rows set by the macros. The working floorplan has 290 rows, and the outline
-       will be fixed at RTL freeze, which has not been declared.
-     - First placement run at 50.5% in the partition, before the clock tree. Floorplan check
-       script on the placed design.
+       of 288 rows set by the macros. The working floorplan has 298 rows (290 at first), and
+       the outline will be fixed at RTL freeze, which has not been declared.
+     - Placement runs at 50.5% (290 rows, before the RTL timing fixes grew it to 52.4%) and
+       50.1% (298 rows) in the partition, before the clock tree. Floorplan check script on the
+       placed design.
    * - R6
      - The weight SRAMs cover 98% of T's north and south edges and block the lower four
        metals, so slope, clk and phase pins above and below T have no route.

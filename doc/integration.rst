@@ -14,8 +14,8 @@ Outline and layers
 ==================
 
 The outline will be fixed at RTL freeze from the placed cell area, and RTL freeze has not
-been declared. The working floorplan is 290 rows of 3.78 um, 1,096.2 um high and 4,384.8 um
-wide (about 4.81 mm2). The outline cannot be smaller than 288 rows (1,088.6 um by
+been declared. The working floorplan is 298 rows of 3.78 um, 1,126.4 um high and 4,505.8 um
+wide (about 5.08 mm2). The outline cannot be smaller than 288 rows (1,088.6 um by
 4,354.6 um), because the macros set the width. Its height is a whole number of rows, so the
 DM block's rows continue across it.
 

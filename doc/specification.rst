@@ -802,10 +802,11 @@ area less its macros). It is not fixed yet, and the floorplan below is the worki
 The macros set a floor. A partition must be at least 843 um wide for two 512x32 macros
 (416.64 um each) side by side with their keep-outs, and T at least 804 um for a 512x64 macro
 (784.48 um). With the west margin and four channels, the die is at least 4,351 um wide, which
-at 4:1 is 288 rows. The working floorplan is 290 rows, 1,096.2 um high and 4,384.8 um wide
-(9,135 sites), 4.81 mm2. At the first placement the partition's cells are 14.2 um2 each and
-fill 50.5% of the area outside its banks. The clock tree and hold repair are still to come
-before the outline is set.
+at 4:1 is 288 rows. The first working floorplan had 290 rows. Once the timing fixes had added
+about 6% of cell area, the partition filled 52.4% of the area outside its banks, so the working
+floorplan is now 298 rows, 1,126.4 um high and 4,505.8 um wide (9,387 sites), 5.08 mm2. In the
+latest placement run the partition's cells are 14.5 um2 each and fill 50.1% of the area outside
+its banks. The clock tree and hold repair are still to come before the outline is set.
 
 Regions
 -------
@@ -817,9 +818,9 @@ between neighbours and no east margin. P0 and P1 are mirrored (MY).
 region                      size            contents
 ==========================  ==============  ==============================================
 west margin                 30.24 um        register port and TAP buffers, the TDO flop
-P0, P1, P2, P3              850.08 um       one partition each, 275 rows (1,039.5 um) from
+P0, P1, P2, P3              850.08 um       one partition each, 283 rows (1,069.7 um) from
                                             the south edge, no south margin
-T                           814.08 um       top logic, two weight SRAMs, mask SRAM
+T                           935.04 um       top logic, two weight SRAMs, mask SRAM
 channels                    35.04 um        P0/P1, P1/T, T/P2, P2/P3, top repeaters only
 north margin                15 rows         supply pins and collectors (56.7 um)
 ==========================  ==============  ==============================================
@@ -840,7 +841,7 @@ west margin, in the row beside its pin.
 Pins
 ----
 
-The weight SRAMs take 784 um of T's 814 um edges and block Metal1 to Metal4 for 191 um. The
+The weight SRAMs take 784 um of T's 935 um edges and block Metal1 to Metal4 for 191 um. The
 slope pins, rst_n and clk therefore sit on the north edge over the P1/T channel, with clk on
 Metal4 in the middle of the channel, and the phase pins on the south edge over the T/P2
 channel. A 35 um channel has about 73 tracks on each of Metal2 and Metal4, against 37 pins to

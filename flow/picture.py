@@ -31,7 +31,7 @@ view.max_hier()
 view.zoom_fit()
 
 box = view.active_cellview().cell.dbbox()
-width = 1600
+width = int(os.environ.get("PICTURE_WIDTH", "1600"))
 height = max(200, int(width * box.height() / box.width()))
 view.save_image(png_file, width, height)
 if not os.path.getsize(png_file):
