@@ -74,8 +74,9 @@ set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out]
 
 # Partition identity
 # part_id is tied to a different constant at each instance, so case analysis cannot describe
-# it. It never changes, so it is bounded to one period from a zero input delay with no hold
-# check, which keeps its paths finite without timing them as a live input.
+# it. It never changes (the partition asserts that in every simulation), so it is bounded to
+# one period from a zero input delay with no hold check, which keeps its paths finite without
+# timing them as a live input.
 set_input_delay 0.0 -clock clk [get_ports part_id]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports part_id]
 set_false_path -hold -from [get_ports part_id]

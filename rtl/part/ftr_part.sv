@@ -549,4 +549,18 @@ module ftr_part #(
     );
   end
 
+  // part_id is tied at the top; its hold check is cut in the constraints on that ground
+  logic [1:0] part_id_seen;
+
+  always_ff @(posedge clk) begin
+    part_id_seen <= part_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (part_id === part_id_seen)
+        else $error("ftr_part: part_id changed while out of reset");
+    end
+  end
+
 endmodule
