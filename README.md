@@ -68,7 +68,7 @@ The test command, which CI runs:
 
     make ci THREADS=8
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition's flow through placement with its checks, the top's synthesis and `signoff run
 --early` at both levels. `make` builds both levels through placement with the flow, floorplan
 and sizing checks. `python3 model/gen_cases.py` regenerates `tests/cases/`.
