@@ -10,8 +10,9 @@ the RTL, the constraints or the floorplan.
 The covers that exist are the model's tests (``tests/test_model.py``, 29 tests, each of 18
 deliberate faults caught by at least one of them), the bench runs workload, frame (the frame,
 lowmode, ramp and tilt cases, tilt with backpressure), regwrite, resets (the framing cases
-included) and mbist, the SRAM wrapper's assertion, live in every bench run, and the first
-placement run of both levels with its floorplan, grid and sizing checks. A cover marked
+included) and mbist, the SRAM wrapper's assertion, live in every bench run, coverage and
+mutants of both levels, and the placement runs of both levels with their floorplan, grid and
+sizing checks (runs/). A cover marked
 planned has not run yet. That includes the clock tree, routing, IR, EM, signoff timing, the
 four-state simulation and the scan shift simulation.
 
@@ -44,8 +45,8 @@ four-state simulation and the scan shift simulation.
      - Class and member on stored positions, member as the parity of all position bits, the
        read class alternating every cycle in a turn with the odd 5-cycle latency, and
        stage-major order.
-     - SRAM wrapper assertion in every bench run. A run with a deliberately wrong schedule,
-       to see the assertion fail, is planned.
+     - SRAM wrapper assertion in every bench run. With the fault patch that drops the bubble
+       before the span-one stage, the assertion stops every bench run (runs/checks.rst).
    * - R3
      - An in-place edge update in raster order reads and writes one member 5 or 6 cycles
        apart, which collides on about half the points and costs about 450 cycles.
@@ -165,7 +166,7 @@ four-state simulation and the scan shift simulation.
      - Kept, because a whole-grid ping-pong fills all 2048 words of a partition with two
        copies of its quarter grid and leaves no room for P0. The in-place scheme needs
        256 + 128 + 128 words a bank, exactly the 512-word macro.
-     - The specification's section on the departure. The README's note (planned).
+     - The specification's section on the departure and the README's note.
    * - S1
      - Fill slopes stored at the measured slopes' scale clip on any tilt above 0.38 of full
        scale. At full scale the final slope inside the pupil is 0.125c, where the textbook
