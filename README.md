@@ -44,11 +44,19 @@ mbist modes passing early sign-off; the floorplans, power grids, scan chains and
 both levels; the sizing rule (MULTIPLIERS stays 1: 17,733 cells against 29,647 with two); the six
 cases of the second design review, each settled in the specification and tested by the bench.
 
-Open: clock tree, routing, GDS and the full `signoff run` at both levels; mutants and coverage in
-CI; the scan shift and four-state simulations of the final netlist; flat timing, clock skew,
-IR and EM scripts; RTL freeze and the final outline. Known weaknesses are listed in
-`doc/specification.rst` (precision floor of the phase, the slope_ready behaviour during a long
-burst that is being discarded while hold is set).
+Coverage and mutants run in CI at both levels. Coverage is 98.7% of lines and 96.0% of
+branches at the top and 99.6% and 99.0% in the partition (commit b00b4c4). The mutant bars pass
+at both levels. Four survivors are left, none visible at the ports under the specification: the
+crossbar's hit gating of partition 0 in the top, and in the partition one MBIST engine's done
+flag, one of its end-of-element compares and the corner turn's write_half clear.
+
+Open: clock tree, routing, GDS and the full `signoff run` at both levels; the scan shift and
+four-state simulations of the final netlist; flat timing, clock skew, IR and EM scripts; RTL
+freeze and the final outline. Known weaknesses: the phase has a precision floor of about 20 to
+34 LSB RMS after four iterations whatever the input amplitude (`doc/specification.rst`);
+slope_ready stays high while a long burst is being discarded even when CONTROL.hold is set or
+MBIST is pending; the whole design places about 98,000 cells (four partitions of 20,427 and a
+top of 16,541) against the requirements' estimate of 74,000.
 
 The requirements describe the SRAMs as ping-ponged between stages. We keep the alternation
 between bank classes but run the stages in place, because a whole-grid ping-pong leaves no room
