@@ -26,7 +26,8 @@ TOP_SETUP := flow/ftr_top/setup.tcl $(wildcard flow/lib/*.tcl)
 PART_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach m,$(PART_MACROS),$(SRAM_LEF)/$(m).lef)
 TOP_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach m,$(TOP_MACROS),$(SRAM_LEF)/$(m).lef) $(PART)/abstract/ftr_part.lef
 
-.PHONY: all ci synth-part sizing-part floorplan-part pdn-part place-part abstract-part check-part \
+.PHONY: all ci scansim fourstate synth-part sizing-part floorplan-part pdn-part place-part abstract-part check-part \
+        cts-part route-part gds-part views-part \
         synth-top floorplan-top pdn-top place-top check-top ci-flow clean
 .DELETE_ON_ERROR:
 
@@ -83,6 +84,45 @@ check-part: $(PART)/place.odb
 	LEVEL=ftr_part SDC=$(PART_SDC) $(OPENROAD) -log $(PART)/logs/check_flow.log flow/check_flow.tcl
 	LEVEL=ftr_part SDC=$(PART_SDC) $(OPENROAD) -log $(PART)/logs/check_floorplan.log flow/check_floorplan.tcl
 
+# Clock tree, routing and finishing of the partition
+cts-part: $(PART)/cts.odb
+$(PART)/cts.odb: $(PART)/place.odb flow/ftr_part/clock.tcl
+	$(call stage,flow/ftr_part/clock.tcl,$(PART_SDC))
+
+route-part: $(PART)/final.odb $(PART)/reports/route.png
+$(PART)/grt.odb: $(PART)/cts.odb flow/ftr_part/route.tcl
+	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=global)
+$(PART)/route.odb: $(PART)/grt.odb flow/ftr_part/route.tcl
+	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=detailed)
+$(PART)/final.odb: $(PART)/route.odb flow/ftr_part/finish.tcl
+	$(call stage,flow/ftr_part/finish.tcl,$(PART_SDC))
+$(PART)/final.def $(PART)/final.spef: $(PART)/final.odb ;
+$(PART)/reports/route.png: $(PART)/final.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(PART)/final.def $@ $(PART_LEFS)
+
+# GDS: the routed DEF streamed with the kit's layer map, cells and banks merged from their own GDS.
+# KLayout reads the LEFs named in the technology file relative to the DEF's folder.
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PART_GDS := $(KIT_DIR)/gds/sg13g2_stdcell.gds \
+            $(foreach m,$(PART_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+gds-part: $(PART)/final.gds
+$(PART)/final.gds: $(PART)/final.def $(PART_GDS)
+	mkdir -p $(PART)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/sg13g2.lyt \
+	  --output $(PART)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(PART) --map-files $(KIT_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=ftr_part -rd in_def=$(PART)/final.def \
+	  -rd in_files="$(PART_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(PART)/klayout.lyt \
+	  -rd layer_map=$(KIT_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(PART)/logs/gds.log 2>&1 \
+	  || (tail -20 $(PART)/logs/gds.log; exit 1)
+
+# Views of the routed partition for the top, one session a corner
+views-part: $(PART)/views/ftr_part.lef $(foreach c,slow typ fast,$(PART)/views/ftr_part_$(c).lib)
+$(PART)/views/ftr_part.lef: $(PART)/final.odb flow/ftr_part/abstract.tcl
+	$(call stage,flow/ftr_part/abstract.tcl,$(PART_SDC),VIEW_STAGE=final)
+$(PART)/views/ftr_part_%.lib: $(PART)/final.odb flow/ftr_part/abstract.tcl
+	$(call stage,flow/ftr_part/abstract.tcl,$(PART_SDC),VIEW_STAGE=final CORNER=$*)
+
 # Top, with the partition as a black box
 synth-top: $(TOP)/ftr_top.v
 $(TOP)/ftr_top.v: $(TOP_RTL) flow/synth/synth.tcl flow/synth/abc.script
@@ -107,6 +147,14 @@ $(TOP)/reports/place.png: $(TOP)/place.odb flow/picture.py
 check-top: $(TOP)/place.odb
 	LEVEL=ftr_top SDC=$(TOP_SDC) $(OPENROAD) -log $(TOP)/logs/check_flow.log flow/check_flow.tcl
 	LEVEL=ftr_top SDC=$(TOP_SDC) $(OPENROAD) -log $(TOP)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# Netlist simulations: every scan chain shifted at both levels, and a four-state run in which no
+# control output of the top is unknown after reset (the synthesized netlists until routing lands)
+scansim: $(PART)/place.odb $(TOP)/place.odb
+	THREADS=$(THREADS) $(PYTHON_EXE) tests/netlist/scan_shift.py
+
+fourstate: $(TOP)/ftr_top.v $(PART)/ftr_part.v
+	tests/netlist/fourstate.sh $(TOP)/ftr_top.v $(PART)/ftr_part.v
 
 # Partition through placement with the flow checks, for CI
 ci-flow: check-part

@@ -1,6 +1,10 @@
 # Floorplan and scan targets held against a placed level and the flow's own settings
 source [file dirname [info script]]/$::env(LEVEL)/setup.tcl
 read_db $build_dir/[env_or STAGE place].odb
+if {[llength [scan_excluded_clocks]]} {
+  load_libraries $corners
+  read_constraints
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -399,10 +403,16 @@ foreach input $scan_inputs output $scan_outputs {
 }
 set flops 0
 set excluded 0
+set clocked_out {}
+foreach clock [scan_excluded_clocks] {
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    dict set clocked_out [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^sg13g2_s?df} [$master getName]]} continue
-  set skip 0
+  set skip [dict exists $clocked_out [$inst getName]]
   foreach pattern $scan_exclude {
     if {[string match $pattern [$inst getName]]} {
       set skip 1

@@ -48,6 +48,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend scan_inputs "scan_in\[$chain\]"
   lappend scan_outputs "scan_out\[$chain\]"
 }
+# The TAP and every flop on its clock stay out of the chains, as in IEEE 1149.1; the tester
+# drives tap_tck on its own, so a chain through them would not shift with the core clock
 set scan_exclude {u_tap.*}
+set scan_exclude_clocks {tap_tck}
 set synchronizer_first_stages {*.meta_reg *.meta?*_reg}
 set scan_domain "clk rise"

@@ -12,6 +12,7 @@ proc scan_order {exclude strip_height} {
     lappend clocks [get_name $clock]
   }
   foreach clock [lsort $clocks] {
+    if {$clock in [scan_excluded_clocks]} continue
     foreach edge {rise fall} {
       set members {}
       foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
@@ -99,14 +100,32 @@ proc scan_connect_end {end data buffer_name} {
   }
 }
 
+# Clocks whose flops stay out of the chains (setup's scan_exclude_clocks, none by default)
+proc scan_excluded_clocks {} {
+  if {[info exists ::scan_exclude_clocks]} {
+    return $::scan_exclude_clocks
+  }
+  return {}
+}
+
 # Scan flops left out of the chains hold their scan inputs low
 proc scan_tie_excluded {exclude} {
   set block [ord::get_db_block]
   set tielo [[ord::get_db] findMaster sg13g2_tielo]
   set count 0
+  set clocked_out {}
+  foreach clock [scan_excluded_clocks] {
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+      dict set clocked_out [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-    foreach pattern $exclude {
+    set patterns $exclude
+    if {[dict exists $clocked_out [$inst getName]]} {
+      set patterns {*}
+    }
+    foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         set tie [odb::dbInst_create $block $tielo scan_tie_$count]
         set low [odb::dbNet_create $block scan_tie_$count]
