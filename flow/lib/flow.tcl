@@ -179,3 +179,311 @@ proc share_ties {master fanout strip_height} {
   }
   puts "$master: [expr {[llength $singles] - $removed}] cells now drive [llength $singles] pins"
 }
+
+# Clock arrival at a pin in ns, midway between early and late, as the port budgets count it
+proc clock_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict size $arrivals]} {
+    error "no clock reaches $pin"
+  }
+  return [expr {1e9 * [dict get [lindex [dict values $arrivals] 0] $corner]}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The clock gate at the head of a clock pin's branch, or the port
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {_(buf|inv|dlygate4sd[123])_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return port
+}
+
+# Registers that launch into a macro's inputs or capture its outputs through logic alone
+proc macro_registers {macro} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    dict set registers [sta::sta_to_db_inst $cell] 1
+  }
+  set front {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+    lappend front [list [$iterm getNet] [expr {[$iterm isOutputSignal] ? "forward" : "back"}]]
+  }
+  set found {}
+  set visited {}
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      lassign $item net direction
+      if {[dict exists $visited $net]} continue
+      dict set visited $net 1
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {($direction eq "back" && [$iterm isOutputSignal]) || ($direction eq "forward" && [$iterm isInputSignal])} {
+          lappend pins $iterm
+        }
+      }
+      foreach iterm $pins {
+        set cell [$iterm getInst]
+        if {[[$cell getMaster] isBlock]} continue
+        if {[dict exists $registers $cell]} {
+          dict set found $cell 1
+          continue
+        }
+        foreach other [$cell getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] ne "SIGNAL"} continue
+          if {($direction eq "back" && [$other isInputSignal]) || ($direction eq "forward" && [$other isOutputSignal])} {
+            lappend next [list [$other getNet] $direction]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
+}
+
+proc macro_register_arrivals {macro corner} {
+  set times {}
+  foreach register [macro_registers $macro] {
+    foreach iterm [$register getITerms] {
+      if {[$iterm isClocked]} {
+        lappend times [clock_arrival [$register getName]/[[$iterm getMTerm] getName] $corner]
+      }
+    }
+  }
+  return $times
+}
+
+# Nets of the ungated tree below a clock port, each with its driver and the driver's location
+proc ungated_clock_nets {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set found [list [list [$bterm getNet] "" [$box xCenter] [$box yCenter]]]
+  set front [list [$bterm getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        lappend found [list $out [$inst getName]/X $x $y]
+        lappend next $out
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# A clock buffer or delay cell between two nets, at x and y in database units
+proc clock_cell {name master x y input output} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $output
+  return $cell
+}
+
+# A macro's clock pins join the ungated tree so that they arrive the advance ahead of the
+# mean of the registers at the macro's pins, at the slow corner. A buffer beside the tree net
+# that fits best drives them, and delay cells in front of it make up what is missing.
+proc hang_macro_clock {port macro pins advance tolerance} {
+  set block [ord::get_db_block]
+  set target [expr {[mean [macro_register_arrivals $macro slow]] - $advance}]
+  set box [[$macro findITerm [lindex $pins 0]] getBBox]
+
+  # A new buffer and its wire are taken as 0.12 ns and 0.25 ps a micron
+  set best {}
+  foreach tap [ungated_clock_nets $port] {
+    lassign $tap net driver x y
+    set arrival [expr {$driver eq "" ? 0.0 : [clock_arrival $driver slow]}]
+    set distance [ord::dbu_to_microns [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]]
+    set shortfall [expr {$target - $arrival - 0.12 - 0.00025 * $distance}]
+    if {$shortfall < -$tolerance / 2} continue
+    if {![llength $best] || $shortfall < [lindex $best 0]} {
+      set best [list $shortfall $net $x $y]
+    }
+  }
+  if {![llength $best]} {
+    error "no tree net of $port arrives early enough for [$macro getName]"
+  }
+  lassign $best shortfall tap x y
+
+  set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]_clock
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $net
+  }
+  set buffer [clock_cell ${name}_buffer sg13g2_buf_8 $x $y $tap $net]
+  estimate_parasitics -placement
+  set arrival [clock_arrival [$macro getName]/[lindex $pins 0] slow]
+
+  set count 0
+  while {$target - $arrival > $tolerance / 2 && $count < 4} {
+    set input [[$buffer findITerm A] getNet]
+    set delayed [odb::dbNet_create $block ${name}_delayed_$count]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $delayed
+    set cell [clock_cell ${name}_delay_$count sg13g2_buf_2 $x $y $input $delayed]
+    set fits 0
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set trial [clock_arrival [$macro getName]/[lindex $pins 0] slow]
+      if {$trial - $target <= $tolerance / 2} {
+        set arrival $trial
+        set fits 1
+        break
+      }
+    }
+    if {!$fits} {
+      [$buffer findITerm A] connect $input
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    incr count
+  }
+  puts [format "%s: clock at %.3f ns for %.3f ns, %d delay cells" [$macro getName] $arrival $target $count]
+}
+
+# Timing repair with the test controls free, so that scan paths get hold repair too
+proc repair_timing_free {ports args} {
+  set held {}
+  foreach name $ports {
+    set value [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports $name]]]
+    if {$value in {0 1}} {
+      lappend held $name $value
+      unset_case_analysis [get_ports $name]
+    }
+  }
+  repair_timing {*}$args
+  foreach {name value} $held {
+    set_case_analysis $value [get_ports $name]
+  }
+}
+
+# Figures of a stage after the tree, with the parasitics that the caller has set up:
+# area, slack at slow and fast, the clock at the registers and macros, and whatever the
+# stage adds (overflow, router markers)
+proc report_closure {stage {extra {}}} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      lappend macros $inst
+    } elseif {![$master isFiller] && ![string match *antenna* [$master getName]]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+  set lines {}
+  lappend lines "$::design $stage, mode $::SIGNOFF_MODE"
+  lappend lines [format "%-28s %10d" cells $cells]
+  lappend lines [format "%-28s %10.0f" cell_area_um2 $cell_area]
+  lappend lines [format "%-28s %10.1f" utilization_pct [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+  lappend lines [format "%-28s %10.3f" setup_wns_slow_ns [sta::worst_slack -max -scene slow]]
+  lappend lines [format "%-28s %10.3f" setup_tns_slow_ns [sta::total_negative_slack -max -scene slow]]
+  lappend lines [format "%-28s %10.3f" setup_wns_fast_ns [sta::worst_slack -max -scene fast]]
+  lappend lines [format "%-28s %10.3f" hold_wns_fast_ns [sta::worst_slack -min -scene fast]]
+  lappend lines [format "%-28s %10.3f" hold_tns_fast_ns [sta::total_negative_slack -min -scene fast]]
+  lappend lines [format "%-28s %10.3f" hold_wns_slow_ns [sta::worst_slack -min -scene slow]]
+  foreach {name value} $extra {
+    lappend lines [format "%-28s %10s" $name $value]
+  }
+
+  # Registers: insertion delay and skew at each corner, and the mean behind each clock gate
+  lassign [::clock_arrival::measure clk] name pins means
+  foreach corner $::corners {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [expr {1e9 * [dict get $corners $corner]}]
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend lines [format "%-28s %10.3f" clock_latency_${corner}_ns [mean $times]]
+    lappend lines [format "%-28s %10.3f" clock_skew_${corner}_ns [expr {$high - $low}]]
+  }
+  set slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  lappend lines [format "%-28s %10.3f" clock_pin_slew_slow_ns $slew]
+  set branches {}
+  dict for {pin corners} $pins {
+    dict lappend branches [clock_branch [sta::sta_to_db_pin $pin]] [expr {1e9 * [dict get $corners slow]}]
+  }
+  dict for {branch times} $branches {
+    lappend lines [format "%-28s %10.3f  %d registers behind %s" clock_branch_slow_ns [mean $times] [llength $times] $branch]
+  }
+
+  # Macros: clock arrival and its advance on the registers at their pins
+  foreach macro $macros {
+    foreach corner $::corners {
+      set times [macro_register_arrivals $macro $corner]
+      set arrival [clock_arrival [$macro getName]/A_CLK $corner]
+      lappend lines [format "%-28s %10.3f  %s at %.3f ns, its %d registers at %.3f ns" macro_advance_${corner}_ns \
+        [expr {[mean $times] - $arrival}] [$macro getName] $arrival [llength $times] [mean $times]]
+    }
+  }
+
+  set file $::report_dir/$stage.rpt
+  set out [open $file w]
+  puts $out [join $lines \n]
+  close $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $file
+  report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3 >> $file
+  report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3 >> $file
+  report_cell_usage -file $::report_dir/${stage}_cells.rpt
+  puts [join $lines \n]
+}
+
+# Congested gcells in a global routing report, and markers in a detailed routing report.
+# The global router writes its report only when congestion is left, so the caller deletes
+# an old one first.
+proc overflow_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set in [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  return $count
+}
+
+proc drc_count {file} {
+  if {![file exists $file]} {
+    error "no router report $file"
+  }
+  set in [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  return $count
+}

@@ -1,0 +1,47 @@
+source [file dirname [info script]]/setup.tcl
+load_stage place
+set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf*}
+
+# Bank clock pins stay off the tree while it is built, since the tree builder would balance
+# them against the registers and ignores latencies set on pins
+set block [ord::get_db_block]
+set bank_clock_pins {A_CLK A_BIST_CLK}
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    lappend banks $inst
+    foreach pin $bank_clock_pins {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
+
+# Register tree: Liberty allows a fanout of 8, clock nets included
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Banks clocked 0.6 ns ahead of their registers, which gives the read path the time that
+# the SRAMs' clock-to-output takes and covers their input hold at the slow corner
+foreach bank $banks {
+  hang_macro_clock $clock_pin $bank $bank_clock_pins 0.6 0.1
+}
+detailed_placement
+estimate_parasitics -placement
+report_closure tree
+
+# Setup and hold at both corners
+repair_timing_free $test_controls -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_closure cts
+save_stage cts

@@ -1,0 +1,115 @@
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+set step [env_or ROUTE_STEP global]
+set drc_report $report_dir/route_drc.rpt
+
+# The router's later iterations spend over ten minutes each on a few stubborn markers, so
+# it stops after the first of them; the nets still marked then lose their wires and are
+# routed again from scratch
+proc route_detailed {} {
+  detailed_route -output_drc $::drc_report -droute_end_iter 10 -verbose 1
+  set nets {}
+  set in [open $::drc_report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $in]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  close $in
+  if {[dict size $nets]} {
+    puts "Routing [dict size $nets] nets with markers again: [dict keys $nets]"
+    foreach net [dict values $nets] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $::drc_report -droute_end_iter 10 -verbose 1
+  }
+}
+
+# Antenna repair, then detailed routing again, until check_antennas is clean
+proc route_antennas {rounds} {
+  for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement $::fill_cells
+    global_connect
+    route_detailed
+  }
+}
+
+if {$step eq "global"} {
+  load_stage cts
+  set_propagated_clock [all_clocks]
+  set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf*}
+
+  # The top's wires reach the input pins from above and are not seen here, so every input
+  # gets a diode beside the cell that it drives first
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    set load [lindex [$net getITerms] 0]
+    if {$load eq ""} continue
+    lassign [[$load getInst] getLocation] x y
+    set cell [odb::dbInst_create $block $diode [$bterm getName]_diode]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+  }
+  detailed_placement
+  global_connect
+
+  # Metal2 carries most pin access, so it is kept thin for the detailed router. Metal3 is
+  # the only horizontal signal layer and takes every pin wire off the west edge two tracks
+  # apart, so it keeps its full capacity: at 0.15 the gcells along the input pins overflowed.
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.0
+  set_global_routing_layer_adjustment Metal4 0.15
+  pin_access
+  file delete $report_dir/grt_congestion.rpt
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/grt_congestion.rpt
+  set overflow [overflow_count $report_dir/grt_congestion.rpt]
+  estimate_parasitics -global_routing
+  report_closure grt_initial [list overflow_gcells $overflow]
+  if {$overflow} {
+    write_db $build_dir/grt_failed.odb
+    error "global routing left $overflow congested gcells (see $report_dir/grt_congestion.rpt)"
+  }
+
+  # Repair with routed wire lengths; moved cells are routed again
+  repair_design_free $test_controls
+  repair_timing_free $test_controls -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  file delete $report_dir/grt_congestion.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+  set overflow [overflow_count $report_dir/grt_congestion.rpt]
+
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  set antenna_nets [check_antennas -report_file $report_dir/grt_antennas.rpt]
+  estimate_parasitics -global_routing
+  report_closure grt [list overflow_gcells $overflow antenna_nets $antenna_nets]
+  save_stage grt
+} else {
+  load_stage grt
+  set_propagated_clock [all_clocks]
+
+  # Fill cells without decap before routing, so that the router sees their rails
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fill_cells
+  global_connect
+
+  route_detailed
+  route_antennas 3
+  global_connect
+  check_placement -verbose
+  set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
+  save_stage route
+
+  # Extraction drops the router's patches, so it comes after the database is written
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  report_closure route [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets]
+}
