@@ -13,8 +13,9 @@ lowmode, ramp and tilt cases, tilt with backpressure), regwrite, resets (the fra
 included) and mbist, the SRAM wrapper's assertion, live in every bench run, coverage and
 mutants of both levels, and the placement runs of both levels with their floorplan, grid and
 sizing checks (runs/). A cover marked
-planned has not run yet. That includes the clock tree, routing, IR, EM, signoff timing, the
-four-state simulation and the scan shift simulation.
+planned has not run yet. That includes the clock tree, routing, IR, EM and signoff timing. The
+scan shift simulation has run on the placed netlists and the four-state simulation on the
+synthesized ones (runs/netlist_sims.rst); both are planned again on the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,8 @@ four-state simulation and the scan shift simulation.
        resets in test_mode, no asynchronous reset on functional SRAM pin flops, and the TAP
        release specified as two absorbed edges.
      - Bench resets run, with each reset alone in mid-traffic and an access in the first
-       cycle after it. Scan shift simulation and four-state simulation (planned).
+       cycle after it. Scan shift simulation (placed netlists) and four-state simulation
+       (synthesized netlists), both to be repeated on the final netlists.
    * - M6
      - The in-place edge update overwrites phi(y, 0) before x = 63 needs it, and phase
        differences need 17 bits.

@@ -50,9 +50,14 @@ at both levels. Four survivors are left, none visible at the ports under the spe
 crossbar's hit gating of partition 0 in the top, and in the partition one MBIST engine's done
 flag, one of its end-of-element compares and the corner turn's write_half clear.
 
-Open: clock tree, routing, GDS and the full `signoff run` at both levels; the scan shift and
-four-state simulations of the final netlist; flat timing, clock skew, IR and EM scripts; RTL
-freeze and the final outline. Known weaknesses: the phase has a precision floor of about 20 to
+The scan shift simulation (`make scansim`) shifts all ten chains of the placed netlists at
+their traced lengths, and the four-state simulation (`make fourstate`) of the synthesized
+netlists shows no control output unknown after reset (runs/netlist_sims.rst).
+
+Open: clock tree, routing, GDS and the full `signoff run` at both levels (the partition's stages
+exist and are being brought up); both netlist simulations on the final netlists, where scan_out
+is still unknown after reset because the chains end on flops without a reset; flat timing, clock
+skew, IR and EM scripts; RTL freeze and the final outline. Known weaknesses: the phase has a precision floor of about 20 to
 34 LSB RMS after four iterations whatever the input amplitude (`doc/specification.rst`);
 slope_ready stays high while a long burst is being discarded even when CONTROL.hold is set or
 MBIST is pending; the whole design places about 98,000 cells (four partitions of 20,427 and a
