@@ -2,19 +2,21 @@ Runs
 ====
 
 Each row is one flow run that decided something. Timing is at the slow corner 1.08 V 125 C with
-5% OCV and 250 ps setup uncertainty, hold at the fast corner, all with ideal clocks (no clock tree
-yet). Overflow and DRC counts need global and detailed routing, which no run has reached.
+5% OCV and 250 ps setup uncertainty, hold at the fast corner; placement runs use ideal clocks and
+the clock-tree run propagated ones. No run has finished detailed routing, so there is no DRC
+count yet.
 
-============  ========  =======  =========  ========  ========  =========  ========  ===  ===============
-record        level     commit   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)
-============  ========  =======  =========  ========  ========  =========  ========  ===  ===============
-part_place_1  ftr_part  f19230d  placement  -1.752    -260.4    -0.201     n/a       n/a  291,485
-part_place_2  ftr_part  781a8b8  placement  +0.311    0         -0.22      n/a       n/a  285,196
-top_place_1   ftr_top   f19230d  placement  -0.510    -1.571    -0.286     n/a       n/a  308,163
-part_place_3  ftr_part  c6c19bb  placement  +0.289    0         -0.222     n/a       n/a  295,845
-part_place_4  ftr_part  5b92f8d  placement  +0.417    0         -0.213     n/a       n/a  296,067
-top_place_2   ftr_top   5b92f8d  placement  +0.090    0         -0.263     n/a       n/a  325,055
-============  ========  =======  =========  ========  ========  =========  ========  ===  ===============
+==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
+record          level     commit   stage         WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cell area (um2)
+==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
+part_place_1    ftr_part  f19230d  placement     -1.752    -260.4    -0.201     n/a       n/a  291,485
+part_place_2    ftr_part  781a8b8  placement     +0.311    0         -0.22      n/a       n/a  285,196
+top_place_1     ftr_top   f19230d  placement     -0.510    -1.571    -0.286     n/a       n/a  308,163
+part_place_3    ftr_part  c6c19bb  placement     +0.289    0         -0.222     n/a       n/a  295,845
+part_place_4    ftr_part  5b92f8d  placement     +0.417    0         -0.213     n/a       n/a  296,067
+top_place_2     ftr_top   5b92f8d  placement     +0.090    0         -0.263     n/a       n/a  325,055
+part_cts_grt_1  ftr_part  5c43447  global route  -0.031    -0.031    +0.052     0         n/a  307,410
+==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
 layout pictures of the latest runs are in img/.

@@ -3,27 +3,10 @@ set ::clock_tree_built 1
 set step [env_or ROUTE_STEP global]
 set drc_report $report_dir/route_drc.rpt
 
-# The router's later iterations spend over ten minutes each on a few stubborn markers, so
-# it stops after the first of them; the nets still marked then lose their wires and are
-# routed again from scratch
+# The router stops after twelve iterations: past that it spends over ten minutes an
+# iteration on a few stubborn markers, which are better judged from the report
 proc route_detailed {} {
-  detailed_route -output_drc $::drc_report -droute_end_iter 10 -verbose 1
-  set nets {}
-  set in [open $::drc_report]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $in]] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set nets $name $net
-    }
-  }
-  close $in
-  if {[dict size $nets]} {
-    puts "Routing [dict size $nets] nets with markers again: [dict keys $nets]"
-    foreach net [dict values $nets] {
-      odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route -output_drc $::drc_report -droute_end_iter 10 -verbose 1
-  }
+  detailed_route -output_drc $::drc_report -droute_end_iter 12 -verbose 1
 }
 
 # Antenna repair, then detailed routing again, until check_antennas is clean
@@ -103,7 +86,7 @@ if {$step eq "global"} {
   global_connect
 
   route_detailed
-  route_antennas 3
+  route_antennas 2
   global_connect
   check_placement -verbose
   set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
