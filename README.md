@@ -31,7 +31,7 @@ Figures below come from commit 5b92f8d unless a row says otherwise.
 | partition cells | ceiling 30,000 | 20,427 placed | `part_place_4` |
 | top cells | ceiling 28,000 | 16,541 placed | `top_place_2` |
 | constraints in every mode | limits of the lock | early sign-off PASS at both levels | `signoff run --early`, CI |
-| core skew and insertion delay | 0.8 ns, 5.1 ns | not measured | no clock tree yet |
+| core skew and insertion delay | 0.8 ns, 5.1 ns | partition's own tree only: 0.32 ns skew, 1.59 ns latency at slow; top tree not built | `part_cts_grt_1`, commit 5c43447 |
 | static IR drop | 2% at 1.25x peak power | not measured | no routed grid yet |
 | supply EM | 70% of the derated limit | not measured | no routed grid yet |
 | MBIST March C- on 19 SRAMs through the TAP | all pass, each fault seen | passes on RTL | bench `test=mbist`; final netlist not simulated yet |
