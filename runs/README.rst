@@ -16,6 +16,7 @@ part_place_3    ftr_part  c6c19bb  placement     +0.289    0         -0.222     
 part_place_4    ftr_part  5b92f8d  placement     +0.417    0         -0.213     n/a       n/a  296,067
 top_place_2     ftr_top   5b92f8d  placement     +0.090    0         -0.263     n/a       n/a  325,055
 part_cts_grt_1  ftr_part  5c43447  global route  -0.031    -0.031    +0.052     0         n/a  307,410
+part_route_1    ftr_part  dbdb07f  detailed      +1.308    0         -0.100     0         97   n/a
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The

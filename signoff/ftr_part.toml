@@ -3,9 +3,9 @@ design = "designs/ftr_part.json"
 patience = 3
 
 [files]
-synth = "build/ftr_part/synth/ftr_part.v"
-odb = "build/ftr_part/final/ftr_part.odb"
-gds = "build/ftr_part/final/ftr_part.gds"
+synth = "build/ftr_part/ftr_part.v"
+odb = "build/ftr_part/final.odb"
+gds = "build/ftr_part/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
