@@ -10,7 +10,7 @@ the RTL, the constraints or the floorplan.
 The covers that exist are the model's tests (``tests/test_model.py``, 29 tests, each of 18
 deliberate faults caught by at least one of them), the bench runs workload, frame (the frame,
 lowmode, ramp and tilt cases, tilt with backpressure), regwrite, resets (the framing cases
-included) and mbist, the SRAM wrapper's assertion, live in every bench run, coverage and
+included) and mbist, the single-port assertions at the SRAM pins, live in every bench run, coverage and
 mutants of both levels, and the placement runs of both levels with their floorplan, grid and
 sizing checks (runs/). A cover marked
 planned has not run yet. The clock tree, routing, GDS and a full sign-off run of both levels
@@ -47,16 +47,17 @@ and MBIST simulations pass on the routed netlists (runs/netlist_sims.rst).
      - Class and member on stored positions, member as the parity of all position bits, the
        read class alternating every cycle in a turn with the odd 5-cycle latency, and
        stage-major order.
-     - SRAM wrapper assertion in every bench run. With the fault patch that drops the bubble
-       before the span-one stage, the assertion stops every bench run (runs/checks.rst).
+     - Single-port assertion at the partition's bank pins in every bench run. With the fault
+       patch that drops the bubble before the span-one stage, the assertion stops every bench
+       run that computes a frame (runs/checks.rst).
    * - R3
      - An in-place edge update in raster order reads and writes one member 5 or 6 cycles
        apart, which collides on about half the points and costs about 450 cycles.
      - serious
      - x visited in pairs with the member alternating every cycle, and an odd read-to-write
        delay of 9 cycles.
-     - Wrapper assertion. The bench's workload run measured 15,664 cycles an iteration
-       against the limit of 17,000.
+     - Single-port assertion at the partition's bank pins. The bench's workload run measured
+       15,664 cycles an iteration against the limit of 17,000.
    * - R4
      - A 64-bit weight written through a 32-bit port can be used half written by the filter,
        and a mask changed after iteration 1 leaves P0 built from the old mask.

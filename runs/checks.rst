@@ -15,6 +15,14 @@ the first bad cycle::
    fail run/test=workload: %Error: ftr_sram_512x32.sv:60: Assertion failed in
    ftr_top_tb.dut.u_part0.g_bank[3].u_sram: ftr_sram_512x32: read and write requested in one cycle
 
+The assertion has since moved from the SRAM wrappers to their users, where the reset gates it
+(runs/rtl_after_freeze.rst). The fault check of ``signoff run signoff/ftr_part.toml --only
+design,bench,faults`` on the working tree of that change planted the patch again and caught it
+in the same runs::
+
+   fail run/test=workload: %Error: ftr_part.sv:570: Assertion failed in ftr_top_tb.dut.u_part0:
+   ftr_part: read and write requested in one cycle at banks 1000
+
 The patch is listed as a ``[[fault]]`` of the partition's configuration, so a full sign-off run
 plants it again.
 

@@ -1,6 +1,6 @@
 // RM_IHPSG13_1P_512x64_c2_bm_bist with separate read and write requests and a registered read port.
-// The functional port takes either the read or the write request; asking for both in one cycle
-// is a schedule error, which the assertion reports in every simulation.
+// The functional port takes either the read or the write request in a cycle. The request
+// registers have no reset, so the users check that rule from their own reset on.
 module ftr_sram_512x64 (
   input  logic        clk,
   input  logic        rd_en,
@@ -52,12 +52,6 @@ module ftr_sram_512x64 (
     if (rd_pending) begin
       rdata <= dout;
     end
-  end
-
-  // single-port rule; the request flops have no reset, so unknown values before the first request pass
-  always_ff @(posedge clk) begin
-    assert (!(rd_en === 1'b1 && wr_en === 1'b1))
-      else $error("ftr_sram_512x64: read and write requested in one cycle");
   end
 
 endmodule

@@ -563,4 +563,12 @@ module ftr_part #(
     end
   end
 
+  // one request a cycle at each bank's pins
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((pin_rd_en & pin_wr_en) == 4'b0000)
+        else $error("ftr_part: read and write requested in one cycle at banks %b", pin_rd_en & pin_wr_en);
+    end
+  end
+
 endmodule

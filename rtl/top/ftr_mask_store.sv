@@ -94,4 +94,13 @@ module ftr_mask_store (
     end
   end
 
+  // One request a cycle at the SRAM pins. The pin registers have no reset and may hold both
+  // requests at power-up, so the rule holds from reset on.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rd_en && wr_en))
+        else $error("ftr_mask_store: read and write requested in one cycle");
+    end
+  end
+
 endmodule

@@ -40,7 +40,8 @@ module ftr_top (
   output logic [7:0]  scan_out
 );
 
-  // scan chains are stitched by the flow
+  // Chain k enters partition k/2 at its scan_in[k%2]; the flow stitches the top's flops
+  // after that partition chain's scan_out and drives scan_out[k] from the last of them
   assign scan_out = '0;
 
   // resets
@@ -132,7 +133,7 @@ module ftr_top (
     .bist_fail  (part_bist_fail[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[1:0]),
     .scan_out   ()
   );
 
@@ -161,7 +162,7 @@ module ftr_top (
     .bist_fail  (part_bist_fail[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[3:2]),
     .scan_out   ()
   );
 
@@ -190,7 +191,7 @@ module ftr_top (
     .bist_fail  (part_bist_fail[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[5:4]),
     .scan_out   ()
   );
 
@@ -219,7 +220,7 @@ module ftr_top (
     .bist_fail  (part_bist_fail[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[7:6]),
     .scan_out   ()
   );
 

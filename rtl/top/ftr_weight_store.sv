@@ -140,11 +140,14 @@ module ftr_weight_store (
     assign wt_data[2*b]   = even_bus;
     assign wt_data[2*b+1] = odd_bus;
 
-    // The odd partition's delayed request must not land on the even partition's next one.
+    // The odd partition's delayed request must not land on the even partition's next one,
+    // and the SRAM pins take one request a cycle from reset on (the pin registers have none).
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(even_read && odd_read))
           else $error("ftr_weight_store: partitions %0d and %0d out of step", 2*b, 2*b+1);
+        assert (!(rd_en && wr_en))
+          else $error("ftr_weight_store: bank %0d read and write requested in one cycle", b);
       end
     end
   end
