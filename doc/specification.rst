@@ -652,7 +652,9 @@ constraints bound every crossing to one functional core period (set_max_delay 8.
 reg_clk from one 25 MHz clock, so the two are timed together there, hold included, because
 scan chains cross between them. Setup uncertainty is 250 ps and hold uncertainty 50 ps on
 every clock, with 5% OCV (derates of 0.95 and 1.05 on cells and nets), and setup and hold
-must be met at every corner.
+must be met at every corner. Only the scan inputs are selected in shift, so hold from one of
+the two clocks into the other's D pins is not checked there. The chains' own crossings, which
+pass a lockup latch into a scan input, are.
 
 The modes are ``func`` (scan_en and test_mode low), ``shift`` (scan_en and test_mode high,
 resets held inactive, clk and reg_clk at 25 MHz, tap_tck at 10 MHz) and ``mbist`` (as func,
@@ -705,10 +707,13 @@ latches are placed where a chain changes clock or edge, and no chain ends on the
 of a synchronizer. The TAP controller and its data registers are not scanned, so the tester
 keeps control of the TAP while the core shifts.
 
-A partition has two chains and the top has eight. Top chain k runs through a segment of top
-flops and then through chain k mod 2 of partition k div 2. In the first placement run the
+A partition has two chains and the top has eight. Top chain k enters chain k mod 2 of
+partition k div 2 straight from scan_in[k], as the RTL connects it, and then runs through a
+segment of top flops to scan_out[k]. The segment ends on a flop with a reset and known data
+after it, so scan_out is known in functional operation. In the first placement run the
 partition's chains hold 980 and 979 flops, the top's segments 377 to 381 flops each, with 4
-lockup latches, and 97 TAP flops stay out of the chains.
+lockup latches, and 97 TAP flops stay out of the chains. That run still had the segments in
+front of the partition chains (runs/rtl_after_freeze.rst).
 
 MBIST
 -----

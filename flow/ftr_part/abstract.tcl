@@ -31,6 +31,8 @@ if {$corner eq ""} {
     load_stage $view_stage
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/view_$corner.spef
+    read_parasitics $build_dir/view_$corner.spef
   }
   write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 }

@@ -14,5 +14,5 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Extraction drops the router's patches, so it comes after the database and DEF are written
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_parasitics $build_dir/final.spef
 report_closure final [list router_markers [drc_count $report_dir/eco_drc.rpt] antenna_nets $antenna_nets]

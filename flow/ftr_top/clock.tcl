@@ -31,6 +31,65 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 
+# The builder's upper levels now and then take a stray register or a distant cluster, whose
+# clock pins then see a slow edge at the end of a long wire (336 ps at typical in top_route_1,
+# against 150). Registers over 200 um from their driver get a buffer at their own centre.
+proc buffer_far_sinks {reach span} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set cluster [ord::microns_to_dbu $span]
+  set inserted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $limit} {
+        lappend far [list $sink_x $sink_y $iterm]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink sink_x sink_y
+        if {abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $cluster} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink sink_x sink_y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+      }
+      set name clock_far_$inserted
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]] -buffer_name $name -net_name ${name}_net
+      set far $rest
+      incr inserted
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_far_* [$inst getName]]} {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+  }
+  puts "clock buffers for far registers: $inserted"
+}
+buffer_far_sinks 200 100
+
 # Port budgets now count from the tree's mean arrival. Clock wires are estimated as Metal5,
 # which the trunks and the trees' inner nets take.
 set ::clock_tree_built 1

@@ -8,8 +8,8 @@ set density 0.70
 global_placement -skip_io -density $density
 share_ties sg13g2_tiehi 8 20
 
-# Chain k runs into chain k mod 2 of partition k div 2, whose output reaches scan_out[k]
-# through one top flop with a reset
+# Chain k leaves chain k mod 2 of partition k div 2, whose input the RTL takes from
+# scan_in[k], and runs through the top's flops to scan_out[k]
 set parts {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $part_master} {
@@ -17,14 +17,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set parts [lsort $parts]
-set ends {}
-set tails {}
+set starts {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set part [lindex $parts [expr {$chain / 2}]]
-  lappend ends [list $part "scan_in\[[expr {$chain % 2}]\]"]
-  lappend tails [list $part "scan_out\[[expr {$chain % 2}]\]" "scan_out\[$chain\]"]
+  lappend starts [list [lindex $parts [expr {$chain / 2}]] "scan_out\[[expr {$chain % 2}]\]"]
 }
-stitch_scan_chains $scan_enable $scan_inputs $ends $scan_exclude $synchronizer_first_stages $scan_domain 75 $tails
+stitch_scan_chains $scan_enable $starts $scan_outputs $scan_exclude $synchronizer_first_stages $scan_domain 75 1
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 # The channels between partitions take the top's repeaters, not its logic: they are closed

@@ -57,25 +57,30 @@ proc inst_nets {inst} {
   return $nets
 }
 
-# The ECO's routing: every signal wire goes, since a second session's detailed route over the
-# old wires stopped on wires that it could not read back (DRT-1010); the changed nets get new
-# guides, then the detailed route and antenna rounds run as in the first pass
-proc eco_route {changed} {
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
+proc destroy_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [llength $changed] new, resized or moved cells"
+}
 
-  # A new session's incremental global route over the old guides stopped as congested
-  # (GRT-0232) in the partition, so the whole level is routed globally again
+# The ECO's routing: the changed nets get new guides by the incremental global route, then
+# every net is routed in detail and the antenna rounds follow, as in the first pass. The
+# wires went before the repair: a detailed route over the old wires stopped on wires that
+# the router could not read back (DRT-1010).
+proc eco_route {changed} {
+  puts "ECO: [llength $changed] new, resized or moved cells"
   global_connect
-  routing_adjustments
-  with_partitions_as_cover global_route -congestion_iterations 50 -allow_congestion -verbose
+  file delete $::report_dir/eco_congestion.rpt
+  with_partitions_as_cover global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::report_dir/eco_congestion.rpt
+  set overflow [overflow_count $::report_dir/eco_congestion.rpt]
+  if {$overflow > 10} {
+    error "incremental global routing in the ECO left $overflow congested gcells"
+  }
   filler_placement $::fill_cells
   global_connect
   route_detailed
@@ -195,7 +200,7 @@ if {$step eq "global"} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/route.spef
-  read_spef $build_dir/route.spef
+  read_parasitics $build_dir/route.spef
   report_top_closure eco_before
 
   # Root chain: the extracted tree is slower than the placement estimate that the clock stage
@@ -223,17 +228,18 @@ if {$step eq "global"} {
   puts [format "ECO: %d root delay cells made faster, top registers at %.3f ns" $rebalanced $mean]
 
   # The ECO is for timing and markers: a route that meets setup and hold at both corners with
-  # no marker stays as it is. Sign-off's extraction of the partition read 0.25 ns less setup
-  # slack at the slow corner than the flow's, so setup keeps a margin here.
-  set eco_setup_margin 0.3
+  # no marker stays as it is. Setup keeps a small margin for the difference between this
+  # extraction and sign-off's, which read the same rules but not the same wires.
+  set eco_setup_margin 0.1
   set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [sta::worst_slack -min -scene slow] >= 0
     && [sta::worst_slack -max -scene fast] >= 0 && [sta::worst_slack -min -scene fast] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && [drc_count $report_dir/route_drc.rpt] == 0 && $rebalanced == 0}]
   set block [ord::get_db_block]
   if {$met} {
     # The database in memory has lost the router's patches to extraction, so the routed
     # database itself is kept
-    puts "ECO: the route meets timing with no marker"
+    puts "ECO: the route meets timing and the electrical limits with no marker"
     file copy -force $report_dir/route_drc.rpt $::drc_report
     file copy -force $build_dir/route.odb $build_dir/eco.odb
     file copy -force $report_dir/eco_before.rpt $report_dir/eco.rpt
@@ -244,6 +250,23 @@ if {$step eq "global"} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
   }
+
+  # Guides for the whole level come first, from the netlist that was routed, so that the nets
+  # the repair leaves alone keep their course. Guides made afresh after a repair sent one
+  # untouched net of the partition 300 um out of its way.
+  destroy_signal_wires
+  global_connect
+  routing_adjustments
+  file delete $report_dir/eco_congestion.rpt
+  with_partitions_as_cover global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/eco_congestion.rpt
+  with_partitions_as_cover global_route -start_incremental
+
+  # The global route replaced the extracted parasitics with its estimates, so the extraction
+  # is read again for the repair
+  read_parasitics $build_dir/route.spef
+  puts [format "ECO: repair from setup %.3f ns at slow, hold %.3f ns at fast" \
+    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
   repair_design_free $test_controls
   repair_timing_free $test_controls -setup_margin $eco_setup_margin -hold_margin 0.05 -repair_tns 100
 
@@ -277,23 +300,15 @@ if {$step eq "global"} {
     }
   }
 
-  # With nothing changed and no marker left, the routing stays
   set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  if {[llength $changed] == 0 && [drc_count $report_dir/route_drc.rpt] == 0} {
-    puts "ECO: no cell changed and the route has no marker"
-    file copy -force $report_dir/route_drc.rpt $::drc_report
-    filler_placement $fill_cells
-    global_connect
-  } else {
-    eco_route $changed
-  }
+  eco_route $changed
   check_placement -verbose
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
   save_stage eco
 
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco.spef
-  read_spef $build_dir/eco.spef
+  read_parasitics $build_dir/eco.spef
   report_top_closure eco [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets \
     eco_cells [llength $changed]]
 } else {
@@ -316,6 +331,6 @@ if {$step eq "global"} {
   # Extraction drops the router's patches, so it comes after the database is written
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/route.spef
-  read_spef $build_dir/route.spef
+  read_parasitics $build_dir/route.spef
   report_top_closure route [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets]
 }

@@ -24,10 +24,17 @@ foreach corner {slow typ fast} {
 }
 set sram_halo_side [sites 24]
 
-# Mean clock latency from a partition's clk pin to its registers at the slow corner, from the
-# routed partition (run part_route_2); the trunks to the partitions' clock pins allow for it
-set part_clock_latency 1.70
+# Mean clock latency from a partition's clk pin to its registers at the slow corner, as the
+# sign-off run of the routed partition reads it (1.749 ns, part_route_2); the trunks to the
+# partitions' clock pins allow for it
+set part_clock_latency 1.75
 set sram_halo_pins [rows 3]
+
+# Electrical repair keeps a fifth of the slew and capacitance limits for the difference
+# between the estimates and the routed wires. Nets are split only beyond 1,500 um, about the
+# repeater distance that repair_design finds best here (RSZ-0065 reads 1,471 um); at 300 um it
+# added 4,828 buffers, and global routing of the top no longer converged.
+set repair_design_args {-max_wire_length 1500 -slew_margin 20 -cap_margin 20}
 
 # Signals on Metal1 to TopMetal1; TopMetal2 belongs to the chip
 set signal_layers Metal2-TopMetal1
@@ -48,8 +55,8 @@ set south_channel_pins {phase_*}
 set west_pins {reg_* tap_* scan_* test_mode}
 set tdo_port tap_tdo
 
-# Scan: chain k runs through the top's flops and then through chain k mod 2 of partition
-# k div 2; the TAP controller stays out of the chains
+# Scan: chain k runs through chain k mod 2 of partition k div 2 and then through the top's
+# flops; the TAP controller stays out of the chains
 set scan_enable scan_en
 set test_controls {scan_en test_mode}
 set scan_inputs {}

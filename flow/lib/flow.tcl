@@ -482,6 +482,40 @@ proc report_closure {stage {extra {}}} {
 # Congested gcells in a global routing report, and markers in a detailed routing report.
 # The global router writes its report only when congestion is left, so the caller deletes
 # an old one first.
+# Sign-off extracts the slow corner with maximum RC and the fast one with minimum RC, by
+# scaling every capacitance of its SPEF by 1.12 and 0.88 (C_UNIT). The flow reads its own
+# extraction the same way, a copy for each corner. The constraints are read again after it,
+# because a port budget follows the register whose clock arrives nearest the mean, and the
+# extraction moves that choice.
+proc read_parasitics {spef} {
+  set scales {slow 1.12 typ 1.0 fast 0.88}
+  set copies {}
+  foreach corner $::corners {
+    set copy [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $copy w]
+    while {[gets $in line] >= 0} {
+      if {[string match {[*]C_UNIT *} $line]} {
+        puts $out "*C_UNIT [dict get $scales $corner] PF"
+        break
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    lappend copies $corner $copy
+  }
+  foreach {corner copy} $copies {
+    read_spef -corner $corner $copy
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach {corner copy} $copies {
+    read_spef -corner $corner $copy
+  }
+}
+
 proc overflow_count {file} {
   if {![file exists $file]} {
     return 0

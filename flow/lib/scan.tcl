@@ -195,63 +195,31 @@ proc scan_known_after_reset {inst limit} {
   return 1
 }
 
-# For each partition chain output ({instance pin port}), the nearest flop of the domain that
-# has a reset and known data after it, and is no synchronizer's first stage
-proc scan_pick_tails {order tails domain no_chain_end} {
-  set block [ord::get_db_block]
-  set picked {}
-  foreach tail $tails {
-    lassign $tail name pin port
-    set box [[[$block findInst $name] findITerm $pin] getBBox]
-    set candidates {}
-    foreach member $order {
-      lassign $member key inst
-      if {$key ne $domain || $inst in $picked} continue
-      set first_stage 0
-      foreach pattern $no_chain_end {
-        if {[string match $pattern [$inst getName]]} {
-          set first_stage 1
-        }
-      }
-      if {$first_stage || ![scan_has_reset $inst]} continue
-      lassign [$inst getLocation] x y
-      lappend candidates [list [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}] $inst]
-    }
-    set found ""
-    foreach candidate [lsort -integer -index 0 $candidates] {
-      if {[scan_known_after_reset [lindex $candidate 1] 40]} {
-        set found [lindex $candidate 1]
-        break
+# The flop that ends a chain must have a reset and known data after it, so that scan_out is
+# known in functional operation, and must be no synchronizer's first stage. The latest such
+# member moves to the end.
+proc scan_known_end {members no_chain_end} {
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $members $index 1]
+    set first_stage 0
+    foreach pattern $no_chain_end {
+      if {[string match $pattern [$inst getName]]} {
+        set first_stage 1
       }
     }
-    if {$found eq ""} {
-      error "no flop with a reset and known data can end the chain through $name/$pin"
-    }
-    lappend picked $found
+    if {$first_stage || ![scan_has_reset $inst] || ![scan_known_after_reset $inst 40]} continue
+    return [concat [lreplace $members $index $index] [list [lindex $members $index]]]
   }
-  return $picked
+  error "no flop with a reset and known data can end the chain"
 }
 
-# Stitch the flops into chains from the scan_in ports to the ends, which are scan_out ports
-# or the scan inputs of the partitions' chains. With tails ({instance pin port} a chain), a
-# chain goes on from the partition's chain output through one more flop to its port.
-proc stitch_scan_chains {enable_port in_ports out_ports exclude no_chain_end {end_domain ""} {strip_height 75} {tails {}}} {
+# Stitch the flops into chains from their starts to their ends. A start is a scan_in port or
+# a partition's chain output ({instance pin}), whose chain runs in part_domain; an end is a
+# scan_out port or a partition's chain input. With known_end, each chain ends on a flop that
+# has a reset and known data after it.
+proc stitch_scan_chains {enable_port in_ports out_ports exclude no_chain_end {part_domain ""} {strip_height 75} {known_end 0}} {
   set block [ord::get_db_block]
   set order [scan_order $exclude $strip_height]
-
-  # The partitions' chains end on flops without a reset, so in functional mode scan_out would
-  # stay unknown after reset; a flop with a reset after them keeps it known
-  set tail_flops {}
-  if {[llength $tails]} {
-    set tail_flops [scan_pick_tails $order $tails $end_domain $no_chain_end]
-    set kept {}
-    foreach member $order {
-      if {[lindex $member 1] ni $tail_flops} {
-        lappend kept $member
-      }
-    }
-    set order $kept
-  }
   set chains [llength $in_ports]
   set length [expr {([llength $order] + $chains - 1) / $chains}]
   set enable [[$block findBTerm $enable_port] getNet]
@@ -259,6 +227,9 @@ proc stitch_scan_chains {enable_port in_ports out_ports exclude no_chain_end {en
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {$known_end} {
+      set members [scan_known_end $members $no_chain_end]
+    }
     # A chain never ends on a synchronizer's first stage
     set last [lindex $members end 1]
     foreach pattern $no_chain_end {
@@ -267,13 +238,20 @@ proc stitch_scan_chains {enable_port in_ports out_ports exclude no_chain_end {en
       }
     }
 
-    set data [[$block findBTerm [lindex $in_ports $chain]] getNet]
-    set group ""
-    set previous ""
+    set start [lindex $in_ports $chain]
+    if {[llength $start] == 2} {
+      set part [$block findInst [lindex $start 0]]
+      set data [scan_net [$part findITerm [lindex $start 1]] scan_from_$chain]
+      set group $part_domain
+      set clock_net [[$part findITerm $::clock_pin] getNet]
+    } else {
+      set data [[$block findBTerm $start] getNet]
+      set group ""
+      set clock_net ""
+    }
     foreach member $members {
       lassign $member key inst
       if {$group ne "" && $key ne $group} {
-        set clock_net [[$previous findITerm CLK] getNet]
         set data [scan_lockup scan_lockup_${chain}_$latches $data $clock_net]
         incr latches
       }
@@ -281,29 +259,16 @@ proc stitch_scan_chains {enable_port in_ports out_ports exclude no_chain_end {en
       [$inst findITerm SCE] connect $enable
       set data [scan_net [$inst findITerm Q] scan_q_[$inst getId]]
       set group $key
-      set previous $inst
+      set clock_net [[$inst findITerm CLK] getNet]
     }
 
-    # A partition's chain runs in end_domain, so a chain that enters it from another gets a lockup
-    if {[llength [lindex $out_ports $chain]] == 2 && $group ne $end_domain} {
-      set data [scan_lockup scan_lockup_${chain}_$latches $data [[$previous findITerm CLK] getNet]]
+    # A partition's chain runs in part_domain, so a chain that enters it from another gets a lockup
+    if {[llength [lindex $out_ports $chain]] == 2 && $group ne $part_domain} {
+      set data [scan_lockup scan_lockup_${chain}_$latches $data $clock_net]
       incr latches
     }
     scan_connect_end [lindex $out_ports $chain] $data scan_out_buffer_$chain
-    set count [llength $members]
-    set route "[lindex $in_ports $chain] to [join [lindex $out_ports $chain] /]"
-
-    if {[llength $tails]} {
-      lassign [lindex $tails $chain] name pin port
-      set tail [lindex $tail_flops $chain]
-      set data [scan_net [[$block findInst $name] findITerm $pin] scan_tail_$chain]
-      [$tail findITerm SCD] connect $data
-      [$tail findITerm SCE] connect $enable
-      scan_connect_end $port [scan_net [$tail findITerm Q] scan_q_[$tail getId]] scan_out_buffer_$chain
-      incr count
-      append route ", $name/$pin to $port through [$tail getName]"
-    }
-    puts "scan chain $chain: $count flops, $route"
+    puts "scan chain $chain: [llength $members] flops, [join $start /] to [join [lindex $out_ports $chain] /]"
   }
   puts "scan lockup latches: $latches"
   scan_tie_excluded $exclude

@@ -107,7 +107,20 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 
-if {$mode ne "shift"} {
+if {$mode eq "shift"} {
+    # In shift every scan flop takes its scan input, so data between the register port and
+    # the core reaches only D pins that are not selected, and their hold is not checked there.
+    # The chains' own crossings, through lockup latches into scan inputs, stay timed.
+    foreach {launch capture} {reg_clk clk clk reg_clk} {
+        set unselected {}
+        foreach pin [all_registers -clock $capture -edge_triggered -data_pins] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend unselected $pin
+            }
+        }
+        set_false_path -hold -from [get_clocks $launch] -to $unselected
+    }
+} else {
     # The register port clock is asynchronous to the core except in shift, where the tester
     # drives both from one 25 MHz clock and the chains that cross between them need hold.
     set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
