@@ -208,8 +208,13 @@ proc top_mean {} {
 # latency earlier. The top's branch is padded first, until it is that latency longer than the
 # slowest partition branch; the other branches then catch up, and the root chain, common to
 # every branch, makes up the rest.
-set insertion 5.1
-set part_latency [env_or PART_CLOCK_LATENCY $::part_clock_latency]
+# The placement estimate is light on the top's tree, whose leaf nets route on the signal
+# layers: in top_route_2 the top's registers arrived 0.40 ns later after routing than this
+# estimate gave, the partitions' clock pins 0.13 to 0.18 ns later. The targets allow for both.
+set routed_tree_growth 0.40
+set routed_trunk_growth 0.15
+set insertion [expr {5.1 - $routed_tree_growth}]
+set part_latency [expr {[env_or PART_CLOCK_LATENCY $::part_clock_latency] - ($routed_tree_growth - $routed_trunk_growth)}]
 set tolerance 0.1
 estimate_parasitics -placement
 set latest 0.0
