@@ -161,3 +161,10 @@ MBIST        PASS, 19 SRAMs done and passed, no fail bit      14 s build, 111 s 
 
 The top chains were 1,451 and 1,450 flops through the partitions, and 1,446 for chain 7, which
 passes from 90 register-port flops to the core's through two lockup latches.
+
+The same three simulations ran again on the routed netlists of part_route_2 and top_route_3,
+whose top chains start at the partitions (runs/rtl_after_freeze.rst). Scan shift passed on all
+ten chains: every top chain enters its partition chain straight from scan_in and then runs
+through 397 to 401 top flops, 1,446 to 1,451 flops in all. Chain 7 carries the 90 register-port
+flops after one lockup latch and, in that run, ends on one of them (signoff_2.rst). Four-state
+and MBIST passed as before, the MBIST status read 465 tap_tck cycles after the start.

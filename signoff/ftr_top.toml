@@ -96,12 +96,6 @@ from = ["mbist_inject[*]_reg"]
 to = ["part_bist_inject[*]_reg", "u_mask_store.bist_inject_reg", "u_weight_store.g_bank[*].u_mbist.inject_reg"]
 reason = "the TAP's inject mask has no reset and is written only with a start request; the core takes it on the synchronized request"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_part*.scan_in"]
-reason = "scan path only: a lockup latch on the falling core clock feeds a partition's chain, whose scan mux selects the functional input while scan_en is low"
-
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

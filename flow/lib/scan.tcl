@@ -196,11 +196,14 @@ proc scan_known_after_reset {inst limit} {
 }
 
 # The flop that ends a chain must have a reset and known data after it, so that scan_out is
-# known in functional operation, and must be no synchronizer's first stage. The latest such
-# member moves to the end.
-proc scan_known_end {members no_chain_end} {
+# known in functional operation, must be no synchronizer's first stage, and must run on the
+# clock that the scan_out budget counts from (domain). The latest such member moves to the
+# end. In top_route_3 the last chain ended on the register port's reset synchronizer, and
+# scan_out[7] missed hold in shift by 2.1 ns.
+proc scan_known_end {members no_chain_end domain} {
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    set inst [lindex $members $index 1]
+    lassign [lindex $members $index] key inst
+    if {$key ne $domain} continue
     set first_stage 0
     foreach pattern $no_chain_end {
       if {[string match $pattern [$inst getName]]} {
@@ -228,7 +231,7 @@ proc stitch_scan_chains {enable_port in_ports out_ports exclude no_chain_end {pa
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
     if {$known_end} {
-      set members [scan_known_end $members $no_chain_end]
+      set members [scan_known_end $members $no_chain_end $part_domain]
     }
     # A chain never ends on a synchronizer's first stage
     set last [lindex $members end 1]

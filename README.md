@@ -8,73 +8,79 @@ filter, inverse FFT and edge update. It is built in IHP SG13G2 at 120 MHz as a t
 
 ![Top level after routing](runs/img/ftr_top_route.png)
 
-The picture shows the routed top level of the run `top_route_1` (runs/top_route_1.rst; west to
+The picture shows the routed top level of the run `top_route_3` (runs/top_route_3.rst; west to
 east: P0, P1, T, P2, P3, 4,596 um by 1,149 um, the partitions drawn as their abstracts).
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to a routed GDS, the top with its
-four partition instances merged, and the full `signoff run` has been run once at each level.
-The partition's run is SIGNOFF FAIL with two checks open, the top's with more (see below and
-`signoff/pending`). RTL freeze is declared at the RTL of commit fd1c45b, and the outline is
-fixed at 304 rows: 4,596.48 um by 1,149.12 um (5.282 mm2).
+The design is **not signed off**. Both levels have a routed GDS, the top with its four partition
+instances merged, and the full `signoff run` has run to its end at both levels
+(runs/signoff_2.rst). The partition's run is SIGNOFF FAIL with one check open, a setup miss of
+0.059 ns on two endpoints. The top's run is SIGNOFF FAIL on timing, electrical limits, IR, DRC in
+the north margin, the RTL check and one crossing (see below and `signoff/pending`). RTL freeze is
+declared at the RTL of commit fd1c45b, with the changes since listed in runs/rtl_after_freeze.rst,
+and the outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um (5.282 mm2).
 
-Figures below come from the runs `part_route_2` and `top_route_1` (flow of commit 2ebc1be, RTL of
-commit fd1c45b) and their sign-off runs, unless a row says otherwise.
+Figures below come from the runs `part_route_2` (flow of commit 36bd92e) and `top_route_3` (flow
+of commit ef922dc, RTL of commit de85013) and their sign-off runs in runs/signoff_2.rst, unless a
+row says otherwise.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | iteration | at most 17,000 cycles | 15,664 cycles | bench `test=workload` (`bench_iteration_cycles`), commit c6c19bb |
 | peak workload, two iterations | at most 50,000 cycles | 30,249 cycles | bench `test=workload` (`bench_workload_cycles`), commit c6c19bb |
-| function against the bit-exact model | exact | all five bench runs pass on the RTL | sign-off `bench` at both levels |
-| core clock, partition | 120 MHz | setup -0.059 ns on 2 of 4,553 endpoints (slow, sign-off extraction); hold +0.040 ns | sign-off `slack`, `part_route_2` |
-| core clock, top | 120 MHz | setup -0.876 ns (25 endpoints), hold -0.481 ns in func; hold -4.10 ns in shift | sign-off `slack`, `top_route_1` |
+| function against the bit-exact model | exact | all five bench runs pass on the RTL and, from random and all-ones starts, on the netlists | sign-off `bench` and `gatesim` at both levels |
+| core clock, partition | 120 MHz | setup -0.059 ns on 2 of 4,553 endpoints (slow); hold +0.040 ns | sign-off `slack`, `part_route_2` |
+| core clock, top | 120 MHz | setup -1.144 ns (65 endpoints) in func and mbist; hold met in func; output hold -2.117 ns at scan_out[7] in shift | sign-off `slack`, `top_route_3` |
 | partition utilization | 52% at RTL freeze | 52.1% placed (55.7% after tree and repair) | `part_route_2`, checks/floorplan.tcl |
-| channels between partitions | at most 40 um | 35.04 um | checks/floorplan.tcl on the routed top |
+| channels between partitions | at most 40 um | 35.04 um | checks/floorplan.tcl |
 | partition cells | ceiling 30,000 | 23,205 | `part_route_2` |
-| top cells | ceiling 28,000 | 19,106 | `top_route_1` |
-| core insertion delay | 5.1 ns at slow | top registers 5.474 ns after routing (5.134 ns after the tree) | `top_route_1` (flow figures) |
-| core skew | at most 0.8 ns | 0.599 ns over the top's registers and the partitions' means; partition's own 0.314 ns | `top_route_1`, `part_route_2` |
+| top cells | ceiling 28,000 | 18,942 | `top_route_3` |
+| core insertion delay | 5.1 ns at slow | top registers 5.157 ns, partitions' register means 5.050 to 5.113 ns | `top_route_3` (flow, routed) |
+| core skew | at most 0.8 ns | 0.741 ns over the top's registers and the partitions' means; partition's own 0.342 ns | `top_route_3`, `part_route_2` |
 | static IR drop, partition | its share, 0.6% | 0.317% (41.0 mW workload power) | sign-off `ir`, `part_route_2` |
-| supply EM, partition | 35% of the LEF limit | worst Metal1 at 32.6% of that | checks/em.py on sign-off's currents |
-| DRC, LVS, antennas | clean | partition: DRC, LVS, routing and antenna pass; top: routing and antenna pass, DRC unfinished, LVS waits on the partition's sign-off | sign-off, runs/signoff_1.rst |
-| static IR drop and supply EM, top | 1.0% share; 35% of the LEF limit | not measured: the top's sign-off run had not reached power and IR | runs/signoff_1.rst |
+| static IR drop, top | its share, 1.0% | VDD 0.418%, VSS 1.018% (181.2 mW) | sign-off `ir`, `top_route_3` |
+| supply EM | 35% of the LEF limit | see runs/signoff_2.rst, own checks | checks/em.py on sign-off's currents |
+| DRC, LVS, antennas | clean | partition: all pass; top: LVS, routing and antennas pass, DRC fails in the north margin only | sign-off, runs/signoff_2.rst |
 | MBIST March C- on 19 SRAMs through the TAP | all pass, each fault seen | passes on the routed netlists of both levels | `make mbistsim`, runs/netlist_sims.rst |
 
 ## Closed and open
 
 Closed: the reference model and its test cases; the RTL of both levels at full size, frozen;
-the top-level testbench (five runs) passing at both levels; constraints for the func, shift and
-mbist modes; floorplans, power grids, scan chains, clock trees, routing and GDS of both levels;
-the sizing rule (MULTIPLIERS stays 1: 17,935 cells against 29,890 with two); the six cases of the
-second design review, each settled in the specification and tested by the bench. The scan shift
-(all ten chains), four-state and MBIST simulations pass on the routed netlists of both levels.
+the top-level testbench (five runs) passing on the RTL and on the netlists of both levels from
+random and all-ones starts; constraints for the func, shift and mbist modes; floorplans, power
+grids, scan chains, clock trees, routing and GDS of both levels; the sizing rule (MULTIPLIERS
+stays 1); the six cases of the second design review. At the partition every sign-off check but
+slack passes. At the top, equivalence, clocks, LVS, routing, antennas, power, coverage and
+mutants pass. The scan shift (all ten chains), four-state and MBIST simulations pass on the
+routed netlists of both levels. The flow now reads its extraction with sign-off's RC corners,
+so its slack figures agree with sign-off's (runs/part_eco_1.rst).
 
-Coverage and mutants run in CI at both levels. Coverage is 98.7% of lines and 96.0% of
-branches at the top and 99.6% and 99.0% in the partition (commit b00b4c4). The mutant bars pass
-at both levels. Four survivors are left, none visible at the ports under the specification: the
-crossbar's hit gating of partition 0 in the top, and in the partition one MBIST engine's done
-flag, one of its end-of-element compares and the corner turn's write_half clear.
+Coverage and mutants run in CI at both levels. Coverage is 98.8% of lines and 96.0% of branches
+at the top and 99.6% and 99.0% in the partition. The mutant bars pass at both levels.
 
-Open (each in `signoff/pending` with its figure): the gate-level bench from random and all-ones
-starts at both levels, where the SRAM wrappers' single-port assertion fires on the power-up
-state at the first clock edge; the partition's setup miss of 0.059 ns and the top's setup and
-hold misses, for which the ECO stage exists but its first full runs stopped after routing on a
-placement-padding check (fixed, not yet run through); hold in shift mode at the top, where the
-register-port clock's short tree against the core's 5.1 ns makes 193 paths into core registers
-miss by up to 4.1 ns; the top's clock-pin slew at 14 MBIST registers (336 ps against 150 ps at
-typical); 35 slew and 37 capacitance misses at the top; the top's equivalence check, which
-finds 8 partition scan inputs rewired by the scan stitching; the top's IR, EM and DRC figures,
-which its first sign-off run had not reached; flat timing across the hierarchy, where the
-own check finds the partitions' registers clocked 1.4 ns before the top's, because the top was
-balanced against the placed partition's estimate views (runs/signoff_1.rst). `make signoff`
-has not been run end to end from a clean checkout. The stricter antenna deck that
-`signoff help closing` gives was not run on the top's GDS.
+Open (each in `signoff/pending` with its figure):
+
+- Partition setup, -0.059 ns on two input paths into bank 0's write-data registers. Two ECO
+  runs were tried and not taken (runs/part_eco_1.rst).
+- Top setup, -1.144 ns. The registers behind the MBIST clock gate arrive 0.34 ns after the
+  top's mean, and long routed nets were never repaired on extracted parasitics, because the
+  ECO's reroute disturbed the clock (runs/top_route_2.rst, top_route_3.rst).
+- Top electrical limits, 26 slew and 60 capacitance misses at slow, for the same reason.
+- Top DRC: the north margin's Metal5 collector needs slits, and its pins and vias miss the
+  5 nm grid.
+- Top IR on VSS, 1.018% against 1.0%.
+- The top's RTL check, where merged equal registers and a recoded state machine lose their
+  RTL partners.
+- scan_out[7], which the last chain drives from a reg_clk register: a crossing in func and a
+  hold miss in shift. The flow is fixed, but the top has not been placed again.
+- `make signoff` has not been run end to end from a clean checkout, and the stricter antenna
+  deck of `signoff help closing` has not been run on the top's GDS.
 
 Known weaknesses: the phase has a precision floor of about 20 to 34 LSB RMS after four
 iterations whatever the input amplitude (`doc/specification.rst`); slope_ready stays high while
 a long burst is being discarded even when CONTROL.hold is set or MBIST is pending; the whole
-design places about 112,000 cells (four partitions of 23,205 and a top of 19,106) against the
+design places about 112,000 cells (four partitions of 23,205 and a top of 18,942) against the
 requirements' estimate of 74,000.
 
 The requirements describe the SRAMs as ping-ponged between stages. We keep the alternation
