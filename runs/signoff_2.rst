@@ -78,3 +78,37 @@ The crossing and the shift-mode hold miss at scan_out[7] have one cause: chain 7
 u_reg_reset.held_reg, a reg_clk register, while scan_out counts from clk. The stitching now
 ends every chain on a register of the partitions' clock domain; the top has not been placed
 again since.
+
+Own checks
+----------
+
+``make own-checks`` ran beside the sign-off runs on the same databases and sign-off's SPEFs and
+currents. It failed on flat timing and on the top's supply EM.
+
+Flat timing (``checks/flat_timing.tcl``, both routed netlists):
+
+::
+
+    func  slow  setup WNS   -1.144 ns  TNS    -29.710 ns
+    func  slow  hold  WNS    0.134 ns
+    clk at 11511 registers, slow: mean insertion 4.998 ns, skew 0.999 ns
+      top        3115 registers  mean 5.157  min 4.940  max 5.681 ns
+      u_part0    2099 registers  mean 4.959  min 4.746  max 5.087 ns
+      u_part1    2099 registers  mean 4.896  min 4.682  max 5.024 ns
+    func  fast  hold  WNS    0.002 ns
+    shift slow  hold  WNS   -1.965 ns   (scan_out[7], see above)
+
+The partitions' registers sit 0.2 ns before the top's mean, against 1.4 ns in signoff_1, and
+the flat skew is 0.999 ns at slow (0.42 ns at fast) against the 0.8 ns target: the latest top
+registers are those behind the MBIST clock gate. Weight bank 1's SRAM clock arrives 0.932 ns
+before its registers, outside the 0.6 +- 0.3 ns the plan gives; every other SRAM is within it.
+
+Supply EM (``checks/em.py``): the partition passes as before (worst Metal1 at 32.6% of its
+share). At the top, VSS fails where each VSS pin drops into the Metal5 collector: Metal5 carries
+3.09 mA/um there, 442% of its 35% share, and the drop's TopVia1 cuts 0.63 mA each, 128% of
+theirs. Every other top layer is inside its share (Metal1 at 62%, TopMetal1 at 44%). Each pin
+takes about a fifth of the top's supply current through one 10.7 um drop, so the margin needs
+more or wider VSS entries, or VSS straps that reach the pins on TopMetal1.
+
+IR shares (``checks/ir_share.py``): VDD 0.311% + 0.418% and VSS 0.317% + 1.018%, times 1.25,
+stay under 2%. Floorplan (``checks/floorplan.tcl``) and the sizing rule pass at both levels.

@@ -37,10 +37,10 @@ row says otherwise.
 | partition cells | ceiling 30,000 | 23,205 | `part_route_2` |
 | top cells | ceiling 28,000 | 18,942 | `top_route_3` |
 | core insertion delay | 5.1 ns at slow | top registers 5.157 ns, partitions' register means 5.050 to 5.113 ns | `top_route_3` (flow, routed) |
-| core skew | at most 0.8 ns | 0.741 ns over the top's registers and the partitions' means; partition's own 0.342 ns | `top_route_3`, `part_route_2` |
+| core skew | at most 0.8 ns | 0.999 ns flat over all 11,511 registers (0.741 ns over the top's registers and the partitions' means in the flow); partition's own 0.342 ns | checks/flat_timing.tcl, `top_route_3`, `part_route_2` |
 | static IR drop, partition | its share, 0.6% | 0.317% (41.0 mW workload power) | sign-off `ir`, `part_route_2` |
 | static IR drop, top | its share, 1.0% | VDD 0.418%, VSS 1.018% (181.2 mW) | sign-off `ir`, `top_route_3` |
-| supply EM | 35% of the LEF limit | see runs/signoff_2.rst, own checks | checks/em.py on sign-off's currents |
+| supply EM | 35% of the LEF limit | partition: worst Metal1 at 32.6% of that share; top: VSS pin drops at 442% (Metal5) and 128% (TopVia1) of it | checks/em.py on sign-off's currents, runs/signoff_2.rst |
 | DRC, LVS, antennas | clean | partition: all pass; top: LVS, routing and antennas pass, DRC fails in the north margin only | sign-off, runs/signoff_2.rst |
 | MBIST March C- on 19 SRAMs through the TAP | all pass, each fault seen | passes on the routed netlists of both levels | `make mbistsim`, runs/netlist_sims.rst |
 
@@ -69,7 +69,10 @@ Open (each in `signoff/pending` with its figure):
 - Top electrical limits, 26 slew and 60 capacitance misses at slow, for the same reason.
 - Top DRC: the north margin's Metal5 collector needs slits, and its pins and vias miss the
   5 nm grid.
-- Top IR on VSS, 1.018% against 1.0%.
+- Top IR on VSS, 1.018% against 1.0%, and supply EM at the VSS pins' drops into the Metal5
+  collector (442% of the share), both from the north margin's supply entries.
+- Flat clock skew 0.999 ns against 0.8 ns, and weight bank 1's SRAM clocked 0.93 ns ahead of
+  its registers (0.6 +- 0.3 ns planned).
 - The top's RTL check, where merged equal registers and a recoded state machine lose their
   RTL partners.
 - scan_out[7], which the last chain drives from a reg_clk register: a crossing in func and a
