@@ -44,6 +44,11 @@ set cut [$tech findLayer TopVia1]
 proc dbu {microns} {
   return [ord::microns_to_dbu $microns]
 }
+
+# The kit draws on a 5 nm grid
+proc on_grid {value} {
+  return [expr {int(round($value / 5.0)) * 5}]
+}
 set die_top [dbu $die_height]
 set core_edge [dbu $core_top]
 set pin_depth [dbu 12.0]
@@ -52,6 +57,7 @@ set vdd_collector_low [expr {$vdd_collector_high - [dbu 20.0]}]
 set vss_strap_end [expr {$core_edge + [dbu 18.0]}]
 set vss_collector_low [expr {$core_edge + [dbu 1.0]}]
 set vss_collector_high [expr {$die_top - [dbu 1.0]}]
+set vss_collector_split [expr {($vss_collector_low + $vss_collector_high) / 2}]
 
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
@@ -80,7 +86,7 @@ proc vss_drop {name x0 y0 x1 y1} {
   $params setNumCutRows $rows
   $params setNumCutCols $columns
   $via setViaParams $params
-  odb::dbSBox_create $margin_wire(VSS) $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  odb::dbSBox_create $margin_wire(VSS) $via [on_grid [expr {($x0 + $x1) / 2}]] [on_grid [expr {($y0 + $y1) / 2}]] STRIPE
   return [expr {$rows * $columns}]
 }
 
@@ -129,11 +135,22 @@ foreach end $ends {
 }
 puts "north margin: [llength $ends] strap ends, $drops VSS drops"
 
-# Collectors
-odb::dbSBox_create $margin_wire(VSS) $metal5 0 $vss_collector_low [dbu $die_width] $vss_collector_high STRIPE
+# Collectors. Metal5 wider than 30 um needs slits (Slt.c.M5), so the VSS collector is two
+# bands with a 3 um slit between them, bridged every 100 um.
+set slit [dbu 3.0]
+set split_low [on_grid [expr {$vss_collector_split - $slit / 2}]]
+set split_high [expr {$split_low + $slit}]
+odb::dbSBox_create $margin_wire(VSS) $metal5 0 $vss_collector_low [dbu $die_width] $split_low STRIPE
+odb::dbSBox_create $margin_wire(VSS) $metal5 0 $split_high [dbu $die_width] $vss_collector_high STRIPE
+for {set x [dbu 50.0]} {$x + [dbu 5.0] < [dbu $die_width]} {incr x [dbu 100.0]} {
+  odb::dbSBox_create $margin_wire(VSS) $metal5 $x $split_low [expr {$x + [dbu 5.0]}] $split_high STRIPE
+}
 odb::dbSBox_create $margin_wire(VDD) $top_metal 0 $vdd_collector_low [dbu $die_width] $vdd_collector_high STRIPE
 
-# Five VDD and five VSS pins on TopMetal1 at x = (i + 0.5) W / 5, each pair beside its tap
+# Ten VDD and ten VSS pins on TopMetal1 at x = (i + 0.5) W / 10, each pair beside its tap and
+# each pin 28 um wide. With five 12 um pairs (top_route_3) the VSS drop under each pin carried
+# a fifth of the top's current, 442% of the Metal5 share of the EM limit, and VSS dropped 1.018%.
+set supply_pins 10
 foreach name {VDD VSS} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -142,11 +159,11 @@ foreach name {VDD VSS} {
   $bterm setSigType [[$block findNet $name] getSigType]
   $bterm setIoType INOUT
 }
-for {set i 0} {$i < 5} {incr i} {
-  set tap [dbu [microns [expr {($i + 0.5) * $die_width / 5}]]]
+for {set i 0} {$i < $supply_pins} {incr i} {
+  set tap [on_grid [dbu [microns [expr {($i + 0.5) * $die_width / $supply_pins}]]]]
   set vss_low [expr {$die_top - $pin_depth}]
-  set vdd_pin [list [expr {$tap - [dbu 16.0]}] $vdd_collector_high [expr {$tap - [dbu 4.0]}] $die_top]
-  set vss_pin [list [expr {$tap + [dbu 4.0]}] $vss_low [expr {$tap + [dbu 16.0]}] $die_top]
+  set vdd_pin [list [expr {$tap - [dbu 32.0]}] $vdd_collector_high [expr {$tap - [dbu 4.0]}] $die_top]
+  set vss_pin [list [expr {$tap + [dbu 4.0]}] $vss_low [expr {$tap + [dbu 32.0]}] $die_top]
   odb::dbSBox_create $margin_wire(VDD) $top_metal {*}$vdd_pin STRIPE
   odb::dbSBox_create $margin_wire(VSS) $top_metal {*}$vss_pin STRIPE
   set cuts [vss_drop supply_drop_$i {*}$vss_pin]
