@@ -22,12 +22,13 @@ top_route_1     ftr_top   2ebc1be  detailed      -0.367    -1.536    -0.070     
 part_eco_1      ftr_part  3dc1eb3  ECO           -0.650    -0.650    +0.006     0         0    335,782
 top_route_2     ftr_top   80c575f  detailed      -1.187    -34.43    -0.041     0         0    361,967
 top_route_3     ftr_top   ef922dc  detailed      -1.144    -29.71    +0.002     0         0    361,026
+top_route_4     ftr_top   4693fce  detailed      -0.633    -5.787    -0.004     0         0    360,937
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
 layout pictures of the latest runs are in img/. The sign-off runs of part_route_2 and
-top_route_1 and the own checks beside them are in signoff_1.rst, those of part_route_2 and
-top_route_3 in signoff_2.rst. From top_route_2 on, routed
+top_route_1 and the own checks beside them are in signoff_1.rst, those of part_route_2,
+top_route_3 and top_route_4 in signoff_2.rst. From top_route_2 on, routed
 rows read the flow's extraction with sign-off's capacitance scaling (part_eco_1.rst), which
 reads less setup slack than the earlier rows did: part_route_2 reads -0.059 ns that way
 against +0.191 ns in its row. part_eco_1 was not taken, and the partition stays at

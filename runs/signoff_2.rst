@@ -79,6 +79,31 @@ u_reg_reset.held_reg, a reg_clk register, while scan_out counts from clk. The st
 ends every chain on a register of the partitions' clock domain; the top has not been placed
 again since.
 
+Top, second run
+---------------
+
+The sign-off of top_route_3 found the north margin's DRC and IR misses, the VSS pins' EM and
+the chain that ended on a reg_clk register. top_route_4 (runs/top_route_4.rst) fixed the margin
+and the chain ends, and ``signoff run signoff/ftr_top.toml --record`` ran on it to the end.
+
+==============================  ==============================================================
+check                           result
+==============================  ==============================================================
+gatesim, equiv, clocks, lvs     PASS
+crossings                       PASS (the stale pending row of the reg_clk chain end only)
+ir                              PASS, VDD 0.34% and VSS 0.49% against 1.0% (stale row only)
+drc                             PASS, clean (stale pending row only)
+slack                           OPEN: setup -0.633 ns at slow (27 endpoints) in func and mbist;
+                                hold -0.004 ns at fast on one weight SRAM data input
+electrical                      OPEN: 11 slew and 16 capacitance misses at slow
+rtl                             OPEN: merged and recoded registers, as before
+levels                          OPEN: the partition's run is not PASS
+==============================  ==============================================================
+
+The own checks below ran on top_route_3 first; the lines marked top_route_4 are from a second
+``make own-checks`` on this run. With the stale rows removed, the top's open checks are slack,
+electrical, rtl and levels.
+
 Own checks
 ----------
 
@@ -112,3 +137,10 @@ more or wider VSS entries, or VSS straps that reach the pins on TopMetal1.
 
 IR shares (``checks/ir_share.py``): VDD 0.311% + 0.418% and VSS 0.317% + 1.018%, times 1.25,
 stay under 2%. Floorplan (``checks/floorplan.tcl``) and the sizing rule pass at both levels.
+
+top_route_4 (second ``make own-checks``): flat timing reads setup -0.633 ns at slow and hold
+-0.004 ns at fast, as sign-off does, with no shift-mode miss. The flat skew is 0.918 ns at slow
+(top 4.968 to 5.678 ns, partitions' means 4.973 to 5.046 ns) and 0.367 ns at fast; weight bank
+1's SRAM clock is 0.902 ns ahead of its registers. Supply EM at the top's VSS pins is down to
+110% of the Metal5 share (0.77 mA/um at the edge of four of the ten drops) and the TopVia1 cuts
+to 34.9%; it still fails. IR shares, floorplan and sizing pass.

@@ -2,8 +2,8 @@ Top, third run to GDS
 =====================
 
 This run took the placed database of top_route_2 through a new clock tree, global and detailed
-routing to GDS (flow of commit ef922dc, eight threads). Its routed database is the final one,
-without the ECO, and it is the one that sign-off read (signoff_2.rst). The partition's routed
+routing to GDS (flow of commit ef922dc, eight threads). Its routed database, without the ECO,
+went to sign-off (signoff_2.rst, first top run); top_route_4 then replaced it. The partition's routed
 views of part_route_2 were read with sign-off's capacitance scaling.
 
 Cause and fix

@@ -8,7 +8,7 @@ filter, inverse FFT and edge update. It is built in IHP SG13G2 at 120 MHz as a t
 
 ![Top level after routing](runs/img/ftr_top_route.png)
 
-The picture shows the routed top level of the run `top_route_3` (runs/top_route_3.rst; west to
+The picture shows the routed top level of the run `top_route_4` (runs/top_route_4.rst; west to
 east: P0, P1, T, P2, P3, 4,596 um by 1,149 um, the partitions drawn as their abstracts).
 
 ## Status
@@ -16,13 +16,14 @@ east: P0, P1, T, P2, P3, 4,596 um by 1,149 um, the partitions drawn as their abs
 The design is **not signed off**. Both levels have a routed GDS, the top with its four partition
 instances merged, and the full `signoff run` has run to its end at both levels
 (runs/signoff_2.rst). The partition's run is SIGNOFF FAIL with one check open, a setup miss of
-0.059 ns on two endpoints. The top's run is SIGNOFF FAIL on timing, electrical limits, IR, DRC in
-the north margin, the RTL check and one crossing (see below and `signoff/pending`). RTL freeze is
+0.059 ns on two endpoints. The top's run is SIGNOFF FAIL with four checks open: timing,
+electrical limits, the RTL check and levels, which waits on the partition (see below and
+`signoff/pending`). RTL freeze is
 declared at the RTL of commit fd1c45b, with the changes since listed in runs/rtl_after_freeze.rst,
 and the outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um (5.282 mm2).
 
-Figures below come from the runs `part_route_2` (flow of commit 36bd92e) and `top_route_3` (flow
-of commit ef922dc, RTL of commit de85013) and their sign-off runs in runs/signoff_2.rst, unless a
+Figures below come from the runs `part_route_2` (flow of commit 36bd92e) and `top_route_4` (flow
+of commit 4693fce, RTL of commit de85013) and their sign-off runs in runs/signoff_2.rst, unless a
 row says otherwise.
 
 | target (specification) | limit | measured | source |
@@ -31,17 +32,17 @@ row says otherwise.
 | peak workload, two iterations | at most 50,000 cycles | 30,249 cycles | bench `test=workload` (`bench_workload_cycles`), commit c6c19bb |
 | function against the bit-exact model | exact | all five bench runs pass on the RTL and, from random and all-ones starts, on the netlists | sign-off `bench` and `gatesim` at both levels |
 | core clock, partition | 120 MHz | setup -0.059 ns on 2 of 4,553 endpoints (slow); hold +0.040 ns | sign-off `slack`, `part_route_2` |
-| core clock, top | 120 MHz | setup -1.144 ns (65 endpoints) in func and mbist; hold met in func; output hold -2.117 ns at scan_out[7] in shift | sign-off `slack`, `top_route_3` |
+| core clock, top | 120 MHz | setup -0.633 ns (27 endpoints) in func and mbist; hold -0.004 ns at one SRAM data input | sign-off `slack`, `top_route_4` |
 | partition utilization | 52% at RTL freeze | 52.1% placed (55.7% after tree and repair) | `part_route_2`, checks/floorplan.tcl |
 | channels between partitions | at most 40 um | 35.04 um | checks/floorplan.tcl |
 | partition cells | ceiling 30,000 | 23,205 | `part_route_2` |
-| top cells | ceiling 28,000 | 18,942 | `top_route_3` |
-| core insertion delay | 5.1 ns at slow | top registers 5.157 ns, partitions' register means 5.050 to 5.113 ns | `top_route_3` (flow, routed) |
-| core skew | at most 0.8 ns | 0.999 ns flat over all 11,511 registers (0.741 ns over the top's registers and the partitions' means in the flow); partition's own 0.342 ns | checks/flat_timing.tcl, `top_route_3`, `part_route_2` |
+| top cells | ceiling 28,000 | 18,921 | `top_route_4` |
+| core insertion delay | 5.1 ns at slow | top registers 5.198 ns, partitions' register means 4.973 to 5.046 ns | checks/flat_timing.tcl, `top_route_4` |
+| core skew | at most 0.8 ns | 0.918 ns flat over all 11,511 registers (0.710 ns over the top's registers and the partitions' means in the flow); partition's own 0.342 ns | checks/flat_timing.tcl, `top_route_4`, `part_route_2` |
 | static IR drop, partition | its share, 0.6% | 0.317% (41.0 mW workload power) | sign-off `ir`, `part_route_2` |
-| static IR drop, top | its share, 1.0% | VDD 0.418%, VSS 1.018% (181.2 mW) | sign-off `ir`, `top_route_3` |
-| supply EM | 35% of the LEF limit | partition: worst Metal1 at 32.6% of that share; top: VSS pin drops at 442% (Metal5) and 128% (TopVia1) of it | checks/em.py on sign-off's currents, runs/signoff_2.rst |
-| DRC, LVS, antennas | clean | partition: all pass; top: LVS, routing and antennas pass, DRC fails in the north margin only | sign-off, runs/signoff_2.rst |
+| static IR drop, top | its share, 1.0% | VDD 0.34%, VSS 0.49% (181.2 mW) | sign-off `ir`, `top_route_4` |
+| supply EM | 35% of the LEF limit | partition: worst Metal1 at 32.6% of that share; top: VSS pin drops at 110% of it on Metal5 | checks/em.py on sign-off's currents, runs/signoff_2.rst |
+| DRC, LVS, antennas | clean | both levels pass | sign-off, runs/signoff_2.rst |
 | MBIST March C- on 19 SRAMs through the TAP | all pass, each fault seen | passes on the routed netlists of both levels | `make mbistsim`, runs/netlist_sims.rst |
 
 ## Closed and open
@@ -51,8 +52,8 @@ the top-level testbench (five runs) passing on the RTL and on the netlists of bo
 random and all-ones starts; constraints for the func, shift and mbist modes; floorplans, power
 grids, scan chains, clock trees, routing and GDS of both levels; the sizing rule (MULTIPLIERS
 stays 1); the six cases of the second design review. At the partition every sign-off check but
-slack passes. At the top, equivalence, clocks, LVS, routing, antennas, power, coverage and
-mutants pass. The scan shift (all ten chains), four-state and MBIST simulations pass on the
+slack passes. At the top, every check passes but slack, electrical, rtl and levels: DRC, LVS,
+antennas, IR, power, equivalence, crossings, clocks, gatesim, coverage and mutants among them. The scan shift (all ten chains), four-state and MBIST simulations pass on the
 routed netlists of both levels. The flow now reads its extraction with sign-off's RC corners,
 so its slack figures agree with sign-off's (runs/part_eco_1.rst).
 
@@ -63,27 +64,23 @@ Open (each in `signoff/pending` with its figure):
 
 - Partition setup, -0.059 ns on two input paths into bank 0's write-data registers. Two ECO
   runs were tried and not taken (runs/part_eco_1.rst).
-- Top setup, -1.144 ns. The registers behind the MBIST clock gate arrive 0.34 ns after the
-  top's mean, and long routed nets were never repaired on extracted parasitics, because the
-  ECO's reroute disturbed the clock (runs/top_route_2.rst, top_route_3.rst).
-- Top electrical limits, 26 slew and 60 capacitance misses at slow, for the same reason.
-- Top DRC: the north margin's Metal5 collector needs slits, and its pins and vias miss the
-  5 nm grid.
-- Top IR on VSS, 1.018% against 1.0%, and supply EM at the VSS pins' drops into the Metal5
-  collector (442% of the share), both from the north margin's supply entries.
-- Flat clock skew 0.999 ns against 0.8 ns, and weight bank 1's SRAM clocked 0.93 ns ahead of
+- Top setup, -0.633 ns, and hold, -0.004 ns at one SRAM input. The registers behind the MBIST
+  clock gate arrive 0.36 ns after the top's mean, and long routed nets were never repaired on
+  extracted parasitics, because the ECO's reroute disturbed the clock (runs/top_route_2.rst,
+  top_route_4.rst).
+- Top electrical limits, 11 slew and 16 capacitance misses at slow, for the same reason.
+- Supply EM at the top's VSS pin drops, 110% of the Metal5 share (own check).
+- Flat clock skew 0.918 ns against 0.8 ns, and weight bank 1's SRAM clocked 0.90 ns ahead of
   its registers (0.6 +- 0.3 ns planned).
 - The top's RTL check, where merged equal registers and a recoded state machine lose their
   RTL partners.
-- scan_out[7], which the last chain drives from a reg_clk register: a crossing in func and a
-  hold miss in shift. The flow is fixed, but the top has not been placed again.
 - `make signoff` has not been run end to end from a clean checkout, and the stricter antenna
   deck of `signoff help closing` has not been run on the top's GDS.
 
 Known weaknesses: the phase has a precision floor of about 20 to 34 LSB RMS after four
 iterations whatever the input amplitude (`doc/specification.rst`); slope_ready stays high while
 a long burst is being discarded even when CONTROL.hold is set or MBIST is pending; the whole
-design places about 112,000 cells (four partitions of 23,205 and a top of 18,942) against the
+design places about 112,000 cells (four partitions of 23,205 and a top of 18,921) against the
 requirements' estimate of 74,000.
 
 The requirements describe the SRAMs as ping-ponged between stages. We keep the alternation
