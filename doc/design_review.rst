@@ -100,10 +100,10 @@ and MBIST simulations pass on the routed netlists (runs/netlist_sims.rst).
        rails they should feed.
      - serious
      - Two collectors on different layers in the north margin (VDD on 20 um of TopMetal1,
-       VSS on 54.7 um of Metal5, 169 TopVia1 cuts a VSS pin). Partition straps end as its
-       pins, TopMetal1 via stacks reach the rails, and Metal5 is used only over SRAM supply
-       pins. Whether the 15-row margin meets the top's IR share is open (see the
-       specification).
+       VSS on two slit bands of Metal5, 416 TopVia1 cuts a VSS pin). Partition straps end as
+       its pins, TopMetal1 via stacks reach the rails, and Metal5 is used only over SRAM
+       supply pins. The top's sign-off of top_route_4 passes IR (0.49% on VSS) and DRC; EM
+       at the VSS drops is 110% of its share (runs/signoff_2.rst).
      - Grid check on VDD and VSS at both levels in the first placement run. LVS, IR and EM
        of the partition pass (signoff_1); the top's are open.
    * - M1

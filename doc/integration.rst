@@ -29,19 +29,20 @@ Supply
 The block has one supply net pair, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
 corner). The SRAMs' array supply is tied to VDD inside the block.
 
-Five VDD and five VSS pins sit on TopMetal1 at the north edge, one pair at each of
-x = (i + 0.5) W / 5 for i = 0 to 4. In the working floorplan that is x = 438, 1,315, 2,192,
-3,069 and 3,946 um from the west edge. Inside the block a 15-row north margin carries a
-TopMetal1 VDD collector (20 um) over a Metal5 VSS collector (54.7 um). Each pin carries about
-35 mA at the peak workload (estimate, about 175 mA and 210 mW in all). The block's
+Ten VDD and ten VSS pins sit on TopMetal1 at the north edge, one pair at each of
+x = (i + 0.5) W / 10 for i = 0 to 9, each pin 28 um wide with VDD west of the tap and VSS east
+of it. In the fixed outline that is x = 229.82, 689.47, 1,149.12 and so on in steps of
+459.65 um from the west edge. Inside the block a 15-row north margin carries a TopMetal1 VDD
+collector (20 um) over a Metal5 VSS collector in two bands with a 3 um slit. Each pin carries
+about 15 mA at the peak workload (the top's sign-off reads 181 mW in all). The block's
 electromigration rule is 35% of the LEF DC current density, for 20 years at 110 C. At that
-rule each TopVia2 array from the chip's rail onto a pin needs at least 10 cuts (35 mA against
+rule each TopVia2 array from the chip's rail onto a pin needs at least 5 cuts (15 mA against
 3.5 mA a cut).
 
 The block's static IR budget counts from its supply pins inward: 2% per rail at 1.25 times
 the peak workload's power, shared as 1.0% in the top and 0.6% in a partition. The chip's
-own drop to the pins comes in addition. No IR or EM run has been made yet, and whether the
-15-row margin keeps the top inside its share is open until the first IR run.
+own drop to the pins comes in addition. The top's sign-off of top_route_4 reads 0.34% on VDD
+and 0.49% on VSS (runs/signoff_2.rst).
 
 
 Clocks

@@ -973,14 +973,16 @@ Power grid, IR and EM
 Supply pins and collectors
 --------------------------
 
-Five VDD and five VSS pins sit on TopMetal1 on the north edge, one pair at each of
-x = (i + 0.5) W / 5, where the chip's TopMetal2 rails drop their vias. In the working
-floorplan that is x = 438, 1,315, 2,192, 3,069 and 3,946 um. The 15-row north margin holds two
-collectors on different layers, so that no shape of one net crosses the other on one layer.
-The VSS collector is 54.7 um of Metal5, and the VDD collector, 20 um of TopMetal1, runs above
-it. Each VSS pin drops to the Metal5 collector through 169 TopVia1 cuts. VDD straps run south
-from the VDD collector on TopMetal1. VSS straps stop short of it and drop to the Metal5
-collector through TopVia1 arrays.
+Ten VDD and ten VSS pins sit on TopMetal1 on the north edge, one pair at each of
+x = (i + 0.5) W / 10, where the chip's TopMetal2 rails drop their vias. Each pin is 28 um wide.
+The 15-row north margin holds two collectors on different layers, so that no shape of one net
+crosses the other on one layer. The VSS collector is Metal5 in two bands with a 3 um slit
+between them, bridged every 100 um, because Metal5 wider than 30 um needs slits. The VDD
+collector, 20 um of TopMetal1, runs above it. Each VSS pin drops to the Metal5 collector
+through 416 TopVia1 cuts. VDD straps run south from the VDD collector on TopMetal1. VSS straps
+stop short of it and drop to the Metal5 collector through TopVia1 arrays. Every shape of the
+margin is on the kit's 5 nm grid. The first sign-off of the top (five 12 um pairs and one
+54.7 um collector) failed DRC there and dropped 1.018% on VSS; top_route_4 passes both.
 
 TopMetal1 straps run north to south, with via stacks down to the Metal1 rails. The top's
 straps run in pairs over T, the channels and the west margin, at a pitch of one eighteenth of
@@ -988,7 +990,8 @@ a partition and its channel (49.17 um), which puts a pair in the middle of every
 wide at a 50 um pitch, and its 17 VDD and 17 VSS supply pins are at their north ends only, so
 its own IR run includes the drop along them. Metal5 straps are used only across the banks'
 Metal4 supply pins, since Metal5 runs parallel to the rails. The flow's grid check passes on
-VDD and VSS at both levels in the first placement run. No IR or EM run has been made yet.
+VDD and VSS at both levels in the first placement run. IR and EM figures are in
+runs/signoff_2.rst.
 
 EM limits
 ---------
@@ -1006,12 +1009,15 @@ TopVia1                      1.4 mA a cut         0.49 mA a cut
 TopMetal1                    15 mA/um             5.25 mA/um
 ===========================  ===================  ===============
 
-Each tap carries about 35 mA at the peak workload (175 mA a net, about 210 mW at 1.2 V, an
-estimate until the workload's power is measured). If all of a tap's current flows one way,
-a Metal5 collector must be at least 35 / 0.70 = 50 um wide, a TopVia1 array at a tap needs
-at least 35 / 0.49 = 72 cuts, and TopMetal1 at a tap at least 35 / 5.25 = 6.7 um. The built
-grid has 54.7 um, 169 cuts and 20 um, so each meets its EM floor by hand calculation. A partition strap carries about 2.1 mA against the
-31 mA that 6 um of TopMetal1 allows.
+Each tap carries about 15 mA at the peak workload (151 mA a net for the 181 mW that the top's
+sign-off reads at 1.2 V). If all of a tap's current flows one way, a Metal5 collector must be
+at least 15 / 0.70 = 22 um wide, a TopVia1 array at a tap needs at least 15 / 0.49 = 31 cuts,
+and TopMetal1 at a tap at least 15 / 5.25 = 2.9 um. The built grid has two Metal5 bands of
+about 26 um, 416 cuts and 20 um. The current does not spread evenly, though: the own EM check
+on sign-off's currents finds the Metal5 under the edge of four VSS drops at 110% of its
+share (0.77 mA/um), where the current turns from the cuts into the collector
+(runs/signoff_2.rst). A partition strap carries about 2.1 mA against the 31 mA that 6 um of
+TopMetal1 allows.
 
 IR share
 --------

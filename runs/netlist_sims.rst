@@ -168,3 +168,6 @@ ten chains: every top chain enters its partition chain straight from scan_in and
 through 397 to 401 top flops, 1,446 to 1,451 flops in all. Chain 7 carries the 90 register-port
 flops after one lockup latch and, in that run, ends on one of them (signoff_2.rst). Four-state
 and MBIST passed as before, the MBIST status read 465 tap_tck cycles after the start.
+
+All three passed again on the routed netlist of top_route_4, whose chain 7 returns to the core
+clock through a second lockup latch and ends on a core register.

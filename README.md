@@ -18,9 +18,9 @@ instances merged, and the full `signoff run` has run to its end at both levels
 (runs/signoff_2.rst). The partition's run is SIGNOFF FAIL with one check open, a setup miss of
 0.059 ns on two endpoints. The top's run is SIGNOFF FAIL with four checks open: timing,
 electrical limits, the RTL check and levels, which waits on the partition (see below and
-`signoff/pending`). RTL freeze is
-declared at the RTL of commit fd1c45b, with the changes since listed in runs/rtl_after_freeze.rst,
-and the outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um (5.282 mm2).
+`signoff/pending`). RTL freeze is declared at the RTL of commit fd1c45b, with the changes since
+listed in runs/rtl_after_freeze.rst, and the outline is fixed at 304 rows: 4,596.48 um by
+1,149.12 um (5.282 mm2).
 
 Figures below come from the runs `part_route_2` (flow of commit 36bd92e) and `top_route_4` (flow
 of commit 4693fce, RTL of commit de85013) and their sign-off runs in runs/signoff_2.rst, unless a
@@ -52,15 +52,17 @@ the top-level testbench (five runs) passing on the RTL and on the netlists of bo
 random and all-ones starts; constraints for the func, shift and mbist modes; floorplans, power
 grids, scan chains, clock trees, routing and GDS of both levels; the sizing rule (MULTIPLIERS
 stays 1); the six cases of the second design review. At the partition every sign-off check but
-slack passes. At the top, every check passes but slack, electrical, rtl and levels: DRC, LVS,
-antennas, IR, power, equivalence, crossings, clocks, gatesim, coverage and mutants among them. The scan shift (all ten chains), four-state and MBIST simulations pass on the
-routed netlists of both levels. The flow now reads its extraction with sign-off's RC corners,
-so its slack figures agree with sign-off's (runs/part_eco_1.rst).
+slack passes. At the top every check passes except slack, electrical, rtl and levels. Those that
+pass include DRC, LVS, antennas, IR, power, equivalence, crossings, clocks, gatesim, coverage
+and mutants.
+The scan shift (all ten chains), four-state and MBIST simulations pass on the routed netlists
+of both levels. The flow now reads its extraction with sign-off's RC corners, so its slack
+figures agree with sign-off's (runs/part_eco_1.rst).
 
 Coverage and mutants run in CI at both levels. Coverage is 98.8% of lines and 96.0% of branches
 at the top and 99.6% and 99.0% in the partition. The mutant bars pass at both levels.
 
-Open (each in `signoff/pending` with its figure):
+Open (the sign-off items each have a row in `signoff/pending` with its figure):
 
 - Partition setup, -0.059 ns on two input paths into bank 0's write-data registers. Two ECO
   runs were tried and not taken (runs/part_eco_1.rst).
