@@ -35,9 +35,10 @@ TOP_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach m
 
 all: place-part check-part place-top check-top sizing-part
 
-# Synthesis: DESIGN, SOURCES, MACROS, BLACKBOXES and PARAMETERS select the level
+# Synthesis: DESIGN, SOURCES, MACROS, BLACKBOXES and PARAMETERS select the level; a sixth
+# argument adds settings such as KEEP_REGISTERS=1
 synthesize = mkdir -p $(@D)/logs && \
-	DESIGN=$(1) SOURCES="$(2)" MACROS="$(3)" BLACKBOXES="$(4)" PARAMETERS="$(5)" \
+	$(6) DESIGN=$(1) SOURCES="$(2)" MACROS="$(3)" BLACKBOXES="$(4)" PARAMETERS="$(5)" \
 	OUT_DIR=$(@D) REPORT_DIR=$(@D)/reports FLOW_DIR=flow PERIOD_PS=$(PERIOD_PS) \
 	yosys -q -l $(@D)/logs/synth.log -c flow/synth/synth.tcl
 
@@ -127,10 +128,11 @@ $(PART)/views/ftr_part.lef: $(PART)/final.odb flow/ftr_part/abstract.tcl
 $(PART)/views/ftr_part_%.lib: $(PART)/final.odb flow/ftr_part/abstract.tcl
 	$(call stage,flow/ftr_part/abstract.tcl,$(PART_SDC),VIEW_STAGE=final CORNER=$*)
 
-# Top, with the partition as a black box
+# Top, with the partition as a black box; its equal registers are kept apart and its adders
+# take parallel-prefix carries (see synth.tcl)
 synth-top: $(TOP)/ftr_top.v
 $(TOP)/ftr_top.v: $(TOP_RTL) flow/synth/synth.tcl flow/synth/abc.script
-	$(call synthesize,ftr_top,$(TOP_RTL),$(TOP_MACROS) $(PART_MACROS),ftr_part,)
+	$(call synthesize,ftr_top,$(TOP_RTL),$(TOP_MACROS) $(PART_MACROS),ftr_part,,KEEP_REGISTERS=1 LCU_MAP=kogge-stone)
 
 floorplan-top: $(TOP)/floorplan.odb
 $(TOP)/floorplan.odb: $(TOP)/ftr_top.v $(PART_VIEWS)/ftr_part.lef flow/ftr_top/floorplan.tcl $(TOP_SETUP) $(TOP_SDC) \

@@ -3,8 +3,14 @@ set ::clock_tree_built 1
 set step [env_or ROUTE_STEP global]
 set drc_report $report_dir/route_drc.rpt
 
+# In an ECO the router goes over the wires that stay, and some of them need routing again
+# (eco_detailed_route)
 proc route_detailed {} {
-  detailed_route -output_drc $::drc_report -verbose 1
+  if {[info exists ::eco_routing]} {
+    eco_detailed_route -output_drc $::drc_report -verbose 1
+  } else {
+    detailed_route -output_drc $::drc_report -verbose 1
+  }
 }
 
 # Metal2 carries most pin access, so it is kept thin for the detailed router. Metal3 is the
@@ -37,21 +43,10 @@ proc route_antennas {rounds} {
   }
 }
 
-proc destroy_signal_wires {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne ""} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-# The ECO's routing: the changed nets get new guides by the incremental global route, then
-# every net is routed in detail and the antenna rounds follow, as in the first pass. The
-# wires went before the repair: a detailed route over the old wires stopped on wires that
-# the router could not read back (DRT-1010).
-proc eco_route {changed} {
+# The ECO's routing: the changed nets lose their wires and get new guides by the incremental
+# global route, the detailed router routes them around the wires that stay, and the antenna
+# rounds follow, as in the first pass
+proc eco_route {changed connections} {
   set rerouted {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -60,10 +55,21 @@ proc eco_route {changed} {
       dict set rerouted [$net getName] 1
     }
   }
+  dict for {name pins} [net_connections] {
+    if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+      dict set rerouted $name 1
+    }
+  }
   puts "ECO: [llength $changed] new, resized or moved cells on [dict size $rerouted] nets"
   set out [open $::report_dir/eco_nets.txt w]
   puts $out [join [lsort [dict keys $rerouted]] \n]
   close $out
+  foreach name [dict keys $rerouted] {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
 
   global_connect
   global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/eco_congestion.rpt
@@ -136,9 +142,11 @@ if {$step eq "global"} {
   load_stage route
   pad_cells
   set ::drc_report $report_dir/eco_drc.rpt
+  set ::eco_routing 1
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/route.spef
+  # The routed stage's own extraction: extracting in this session would reorder the wires in
+  # memory, which the detailed router then reads back as diagonals (DRT-1010) and as shorts
+  # (over 349,000 markers in a partition ECO)
   read_parasitics $build_dir/route.spef
   report_closure eco_before
 
@@ -165,29 +173,28 @@ if {$step eq "global"} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
   }
+  set connections [net_connections]
 
-  # Guides for the whole block come first, from the netlist that was routed, so that the nets
-  # the repair leaves alone keep the course they had. The first ECO made every guide afresh
-  # after the repair, and one untouched net came back 300 um longer (30 fF to 181 fF).
-  destroy_signal_wires
+  # The repair's changes are routed incrementally: the global router starts from the routed
+  # level, only the nets of new, resized, swapped or moved cells lose their wires and get new
+  # guides, and the detailed router keeps every other wire. Earlier ECOs removed every wire and
+  # routed the whole level again: an untouched net of the partition came back 300 um longer,
+  # and the top's clock wires moved (0.8 ns of slew at an SRAM clock pin in top_route_2).
   global_connect
   routing_adjustments
-  file delete $report_dir/eco_congestion.rpt
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $report_dir/eco_congestion.rpt
-  set overflow [overflow_count $report_dir/eco_congestion.rpt]
-  if {$overflow} {
-    error "global routing in the ECO left $overflow congested gcells"
-  }
   global_route -start_incremental
-
-  # The global route replaced the extracted parasitics with its estimates, so the extraction
-  # is read again for the repair
   read_parasitics $build_dir/route.spef
   puts [format "ECO: repair from setup %.3f ns at slow, hold %.3f ns at fast" \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
-  repair_design_free $test_controls
-  repair_timing_free $test_controls -setup_margin $eco_setup_margin -hold_margin 0.05 -repair_tns 100
+  # Electrical and hold repair only where they are missed, so that the routed level changes
+  # no more than its misses need
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design_free $test_controls
+  }
+  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
+  if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
+    repair_timing_free $test_controls -hold -hold_margin 0.05
+  }
 
   # Unchanged cells stay where they are while the new and resized ones are legalized
   set changed {}
@@ -220,7 +227,7 @@ if {$step eq "global"} {
   }
 
   set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  eco_route $changed
+  eco_route $changed $connections
   check_placement -verbose
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
   save_stage eco

@@ -90,6 +90,30 @@ proc buffer_far_sinks {reach span} {
 }
 buffer_far_sinks 200 100
 
+# Each clock gate beside the root buffer of the tree below it. The placer leaves a gate by its
+# enable logic: in top_route_4 the MBIST gate stood 150 um from both its driver and its
+# subtree's root, and its weak output (slgcp_1) drove 66 fF routed, 0.42 ns of slew, which the
+# placement estimate read as 22 fF; its 302 registers arrived 0.37 ns after the rest.
+proc gates_beside_subtrees {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set root [lindex $loads 0]
+    lassign [$root getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$x - $width - [ord::microns_to_dbu 0.96]}] $y
+    puts "clock gate [$inst getName] moved beside [$root getName]"
+  }
+}
+gates_beside_subtrees
+
 # Port budgets now count from the tree's mean arrival. Clock wires are estimated as Metal5,
 # which the trunks and the trees' inner nets take.
 set ::clock_tree_built 1
@@ -248,6 +272,31 @@ foreach net [concat [list $port_net] $trunk_nets] {
 foreach bank $banks {
   hang_macro_clock $clock_pin $bank $bank_clock_pins 0.6 0.1
 }
+
+# The tree builder's repair of long clock wires can leave a buffer over a partition, where
+# there are no rows, and too far from a channel for the legalizer's reach (top_route_6's first
+# tree: a buf_16 265 um inside P1). Such cells go to the nearer side of the partition first.
+proc cells_off_partitions {} {
+  set moved 0
+  foreach part [part_instances] {
+    set box [$part getBBox]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+      lassign [$inst getLocation] x y
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+      set width [[$inst getMaster] getWidth]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        $inst setLocation [expr {[$box xMin] - $width - [ord::microns_to_dbu 2.0]}] $y
+      } else {
+        $inst setLocation [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}] $y
+      }
+      puts "[$inst getName] moved off [$part getName]"
+      incr moved
+    }
+  }
+  return $moved
+}
+cells_off_partitions
 detailed_placement
 estimate_parasitics -placement
 report_top_closure tree

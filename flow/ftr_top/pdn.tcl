@@ -136,14 +136,18 @@ foreach end $ends {
 puts "north margin: [llength $ends] strap ends, $drops VSS drops"
 
 # Collectors. Metal5 wider than 30 um needs slits (Slt.c.M5), so the VSS collector is two
-# bands with a 3 um slit between them, bridged every 100 um.
+# bands with a 3 um slit between them, bridged every 100 um. The core's VSS straps drop into
+# the lower band and the pins take their current from the upper one, so the whole VSS current
+# crosses the bridges: at 5 um wide they carried 0.77 mA/um beside the pins in top_route_4,
+# 110% of the Metal5 share of the EM limit, and they are 15 um wide now.
 set slit [dbu 3.0]
+set bridge [dbu 15.0]
 set split_low [on_grid [expr {$vss_collector_split - $slit / 2}]]
 set split_high [expr {$split_low + $slit}]
 odb::dbSBox_create $margin_wire(VSS) $metal5 0 $vss_collector_low [dbu $die_width] $split_low STRIPE
 odb::dbSBox_create $margin_wire(VSS) $metal5 0 $split_high [dbu $die_width] $vss_collector_high STRIPE
-for {set x [dbu 50.0]} {$x + [dbu 5.0] < [dbu $die_width]} {incr x [dbu 100.0]} {
-  odb::dbSBox_create $margin_wire(VSS) $metal5 $x $split_low [expr {$x + [dbu 5.0]}] $split_high STRIPE
+for {set x [dbu 45.0]} {$x + $bridge < [dbu $die_width]} {incr x [dbu 100.0]} {
+  odb::dbSBox_create $margin_wire(VSS) $metal5 $x $split_low [expr {$x + $bridge}] $split_high STRIPE
 }
 odb::dbSBox_create $margin_wire(VDD) $top_metal 0 $vdd_collector_low [dbu $die_width] $vdd_collector_high STRIPE
 

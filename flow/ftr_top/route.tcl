@@ -16,8 +16,14 @@ proc with_partitions_as_cover {args} {
   return -options $options $message
 }
 
+# In an ECO the router goes over the wires that stay, and some of them need routing again
+# (eco_detailed_route)
 proc route_detailed {} {
-  detailed_route -output_drc $::drc_report -verbose 1
+  if {[info exists ::eco_routing]} {
+    eco_detailed_route -output_drc $::drc_report -verbose 1
+  } else {
+    detailed_route -output_drc $::drc_report -verbose 1
+  }
 }
 
 proc slow_clock_mean {} {
@@ -57,22 +63,33 @@ proc inst_nets {inst} {
   return $nets
 }
 
-proc destroy_signal_wires {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
+# The ECO's routing: the changed nets lose their wires and get new guides by the incremental
+# global route, the detailed router routes them around the wires that stay, and the antenna
+# rounds follow, as in the first pass
+proc eco_route {changed connections} {
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$net getSigType] in {POWER GROUND}} continue
+      dict set rerouted [$net getName] 1
+    }
+  }
+  dict for {name pins} [net_connections] {
+    if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+      dict set rerouted $name 1
+    }
+  }
+  puts "ECO: [llength $changed] new, resized or moved cells on [dict size $rerouted] nets"
+  set out [open $::report_dir/eco_nets.txt w]
+  puts $out [join [lsort [dict keys $rerouted]] \n]
+  close $out
+  foreach name [dict keys $rerouted] {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
     if {$wire ne "NULL" && $wire ne ""} {
       odb::dbWire_destroy $wire
     }
   }
-}
-
-# The ECO's routing: the changed nets get new guides by the incremental global route, then
-# every net is routed in detail and the antenna rounds follow, as in the first pass. The
-# wires went before the repair: a detailed route over the old wires stopped on wires that
-# the router could not read back (DRT-1010).
-proc eco_route {changed} {
-  puts "ECO: [llength $changed] new, resized or moved cells"
   global_connect
   file delete $::report_dir/eco_congestion.rpt
   with_partitions_as_cover global_route -end_incremental -allow_congestion \
@@ -159,9 +176,10 @@ if {$step eq "global"} {
     error "global routing left $overflow congested gcells (see $report_dir/grt_congestion.rpt)"
   }
 
-  # Repair with routed wire lengths; moved cells are routed again
+  # Repair with routed wire lengths; moved cells are routed again. Setup keeps a margin for
+  # detailed routing: top_route_4 repaired to +0.010 ns here and read -0.633 ns extracted
   repair_design_free $test_controls
-  repair_timing_free $test_controls -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100
+  repair_timing_free $test_controls -setup_margin 0.2 -hold_margin 0.05 -repair_tns 100
   with_partitions_as_cover global_route -start_incremental
   detailed_placement
   file delete $report_dir/grt_congestion.rpt
@@ -197,9 +215,11 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   pad_cells
   set ::drc_report $report_dir/eco_drc.rpt
+  set ::eco_routing 1
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/route.spef
+  # The routed stage's own extraction: extracting in this session would reorder the wires in
+  # memory, which the detailed router then reads back as diagonals (DRT-1010) and as shorts
+  # (over 349,000 markers in a partition ECO)
   read_parasitics $build_dir/route.spef
   report_top_closure eco_before
 
@@ -250,25 +270,28 @@ if {$step eq "global"} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
   }
+  set connections [net_connections]
 
-  # Guides for the whole level come first, from the netlist that was routed, so that the nets
-  # the repair leaves alone keep their course. Guides made afresh after a repair sent one
-  # untouched net of the partition 300 um out of its way.
-  destroy_signal_wires
+  # The repair's changes are routed incrementally: the global router starts from the routed
+  # level, only the nets of new, resized, swapped or moved cells lose their wires and get new
+  # guides, and the detailed router keeps every other wire. Earlier ECOs removed every wire and
+  # routed the whole level again: an untouched net of the partition came back 300 um longer,
+  # and the top's clock wires moved (0.8 ns of slew at an SRAM clock pin in top_route_2).
   global_connect
   routing_adjustments
-  file delete $report_dir/eco_congestion.rpt
-  with_partitions_as_cover global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $report_dir/eco_congestion.rpt
   with_partitions_as_cover global_route -start_incremental
-
-  # The global route replaced the extracted parasitics with its estimates, so the extraction
-  # is read again for the repair
   read_parasitics $build_dir/route.spef
   puts [format "ECO: repair from setup %.3f ns at slow, hold %.3f ns at fast" \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
-  repair_design_free $test_controls
-  repair_timing_free $test_controls -setup_margin $eco_setup_margin -hold_margin 0.05 -repair_tns 100
+  # Electrical and hold repair only where they are missed, so that the routed level changes
+  # no more than its misses need
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design_free $test_controls
+  }
+  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
+  if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
+    repair_timing_free $test_controls -hold -hold_margin 0.05
+  }
 
   # Unchanged cells stay where they are while the new and resized ones are legalized
   set changed {}
@@ -301,7 +324,7 @@ if {$step eq "global"} {
   }
 
   set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  eco_route $changed
+  eco_route $changed $connections
   check_placement -verbose
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
   save_stage eco

@@ -36,6 +36,31 @@ proc load_libraries {corners} {
   }
 }
 
+# Wire estimates: the platform's layer and wire values (a correlation with extraction at the
+# nominal corner), with the capacitance scaled for each corner as sign-off scales its
+# extraction (1.12 at slow, 0.88 at fast). Before this, the top's worst path read +0.010 ns at
+# global route and -0.633 ns extracted (top_route_4), and repair stopped short of it.
+proc corner_wire_rc {} {
+  set scales {slow 1.12 typ 1.0 fast 0.88}
+  set in [open $::platform_dir/setRC.tcl]
+  set lines [split [read $in] \n]
+  close $in
+  foreach corner $::corners {
+    set scale [dict get $scales $corner]
+    foreach line $lines {
+      set line [string trim $line]
+      if {![regexp {^(set_layer_rc|set_wire_rc)\s} $line]} continue
+      set args [lrange $line 1 end]
+      set index [lsearch -exact $args -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset args $index [expr {[lindex $args $index] * $scale}]
+      }
+      [lindex $line 0] {*}$args -corner $corner
+    }
+  }
+}
+
 # Any STA warning while the SDC is read is an error, so that a name matching nothing stops the flow
 proc read_constraints {} {
   set ::SIGNOFF_MODE [env_or SIGNOFF_MODE func]
@@ -53,7 +78,7 @@ proc read_constraints {} {
 
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
-  source $::platform_dir/setRC.tcl
+  corner_wire_rc
 
   # Liberty allows a fanout of 8, and antenna repair adds diodes to routed nets: the flow's
   # repairs stop at 6, which leaves room for two diodes on any net
@@ -514,6 +539,58 @@ proc read_parasitics {spef} {
   foreach {corner copy} $copies {
     read_spef -corner $corner $copy
   }
+}
+
+# Each signal net's pins, so that an ECO finds every net whose connections a repair changed,
+# including nets that the resizer split without a new or resized cell on them
+proc net_connections {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
+# Detailed routing in an ECO, over the wires that stay. Reading those wires back, the router
+# stops where it takes a path that starts at a jog beside an off-grid pin for a diagonal
+# (DRT-1010, non-orthogonal wire), and names each such net before it stops. Those nets lose
+# their wires and the route starts again, for a few rounds at most.
+proc eco_detailed_route {args} {
+  for {set round 0} {$round < 10} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message options]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return $round
+    }
+    if {![string match *DRT-1010* $message]} {
+      return -options $options $message
+    }
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $text] {
+      dict set nets $name 1
+    }
+    if {![dict size $nets]} {
+      error "detailed routing stopped on DRT-1010, and its messages name no net"
+    }
+    foreach name [dict keys $nets] {
+      set net [[ord::get_db_block] findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO: DRT-1010 on [dict size $nets] nets ([join [dict keys $nets] {, }]), routed again without their wires"
+  }
+  error "detailed routing still stopped on DRT-1010 after $round rounds"
 }
 
 proc overflow_count {file} {

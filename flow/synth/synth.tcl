@@ -27,10 +27,53 @@ read_slang {*}$slang_args {*}$::env(SOURCES)
 setattr -unset init
 hierarchy -check -top $design
 
-# Generic synthesis, flat below the level's own black boxes
-synth -flatten -top $design -run :fine
-synth -top $design -run fine:check
-opt -purge
+# Generic synthesis, flat below the level's own black boxes. With KEEP_REGISTERS = 1 the steps
+# of Yosys's synth script run one by one, with every opt told to keep flops of undefined initial
+# value apart (-keepdc), without FSM recoding and without ROMs from case statements (whose
+# output registers would go into the ROM's read port): equal registers then stay separate and keep
+# their RTL names, so that a register-by-register comparison with the RTL finds a partner for
+# each. The top's first sign-off runs found the weight banks' and the mask store's write
+# registers, the partitions' MBIST starts and the sequencer's state merged or recoded.
+set keep_registers [expr {[info exists ::env(KEEP_REGISTERS)] && $::env(KEEP_REGISTERS) eq "1"}]
+if {$keep_registers} {
+  yosys hierarchy -check -top $design
+  yosys proc -norom
+  yosys check
+  yosys flatten
+  yosys opt_expr
+  yosys opt_clean
+  yosys check
+  yosys opt -nodffe -nosdff -keepdc
+  yosys opt -keepdc
+  yosys wreduce
+  yosys peepopt
+  yosys opt_clean
+  yosys alumacc
+  yosys share
+  yosys opt -keepdc
+  yosys memory -nomap
+  yosys opt_clean
+  yosys opt -fast -full -keepdc
+  yosys memory_map
+  yosys opt -full -keepdc
+  # LCU_MAP names a parallel-prefix carry unit of Yosys's (kogge-stone, sklansky or
+  # han-carlson) in place of the ripple carry of the generic map
+  if {[info exists ::env(LCU_MAP)] && $::env(LCU_MAP) ne ""} {
+    yosys techmap -map +/techmap.v -map +/choices/$::env(LCU_MAP).v
+  } else {
+    yosys techmap
+  }
+  yosys opt -fast -keepdc
+  yosys abc
+  yosys opt -fast -keepdc
+  yosys hierarchy -check
+  yosys check
+  yosys opt -purge -keepdc
+} else {
+  synth -flatten -top $design -run :fine
+  synth -top $design -run fine:check
+  opt -purge
+}
 
 # Latches and flops; scan flops are kept back for scan_replace
 techmap -map $platform/cells_latch.v
@@ -39,8 +82,17 @@ set dont_use_args {}
 foreach cell $dont_use {
   lappend dont_use_args -dont_use $cell
 }
+# With KEEP_REGISTERS, flops take their register names before mapping: a flop that resets to
+# one is mapped as a reset-to-zero flop between inverters, whose output then has no name
+if {$keep_registers} {
+  yosys rename -wire -suffix _reg {t:$_*DFF*}
+}
 dfflibmap -liberty $std_lib {*}$dont_use_args
-opt
+if {$keep_registers} {
+  opt -keepdc
+} else {
+  opt
+}
 setundef -zero
 
 # Flops keep their register names, which the scan exclusions match
