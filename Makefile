@@ -168,7 +168,11 @@ $(TOP)/route.odb: $(TOP)/grt.odb flow/ftr_top/route.tcl
 	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) ROUTE_STEP=detailed)
 $(TOP)/eco.odb: $(TOP)/route.odb flow/ftr_top/route.tcl
 	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) ROUTE_STEP=eco)
-$(TOP)/final.odb: $(TOP)/eco.odb flow/ftr_top/finish.tcl
+# A second ECO round from the first, by resizing alone, which keeps the first's database where
+# it meets everything
+$(TOP)/eco2.odb: $(TOP)/eco.odb flow/ftr_top/route.tcl
+	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) ROUTE_STEP=eco ECO_FROM=eco ECO_TO=eco2 ECO_SIZING=1)
+$(TOP)/final.odb: $(TOP)/eco2.odb flow/ftr_top/finish.tcl
 	$(call stage,flow/ftr_top/finish.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS))
 $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb ;
 $(TOP)/reports/route.png: $(TOP)/final.def flow/picture.py

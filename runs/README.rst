@@ -23,14 +23,23 @@ part_eco_1      ftr_part  3dc1eb3  ECO           -0.650    -0.650    +0.006     
 top_route_2     ftr_top   80c575f  detailed      -1.187    -34.43    -0.041     0         0    361,967
 top_route_3     ftr_top   ef922dc  detailed      -1.144    -29.71    +0.002     0         0    361,026
 top_route_4     ftr_top   4693fce  detailed      -0.633    -5.787    -0.004     0         0    360,937
+top_route_5     ftr_top   bd887e0  global route  -0.260    -2.199    +0.065     1         n/a  373,157
+part_eco_2      ftr_part  bd887e0  ECO           +0.095    0         +0.042     n/a       0    335,586
+top_route_6     ftr_top   bd887e0  detailed      -0.417    -2.479    +0.033     0         0    370,696
+top_route_6     ftr_top   bd887e0  ECO           -0.060    -0.060    +0.033     n/a       0    371,027
+top_route_6     ftr_top   (below)  ECO 2         +0.064    0         +0.018     n/a       0    371,054
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
-layout pictures of the latest runs are in img/. The sign-off runs of part_route_2 and
-top_route_1 and the own checks beside them are in signoff_1.rst, those of part_route_2,
-top_route_3 and top_route_4 in signoff_2.rst. From top_route_2 on, routed
-rows read the flow's extraction with sign-off's capacitance scaling (part_eco_1.rst), which
-reads less setup slack than the earlier rows did: part_route_2 reads -0.059 ns that way
-against +0.191 ns in its row. part_eco_1 was not taken, and the partition stays at
-part_route_2. RTL changes after
-freeze are in rtl_after_freeze.rst.
+layout pictures are in img/: the top's routed picture is of top_route_6 and the partition's of
+part_route_2, from which part_eco_2 differs in nine cells. The sign-off runs of part_route_2
+and top_route_1 and the own checks beside them are in signoff_1.rst, those of part_route_2,
+top_route_3 and top_route_4 in signoff_2.rst, and those of part_eco_2 and top_route_6 in
+signoff_3.rst. From top_route_2 on, routed rows read the flow's extraction with sign-off's
+capacitance scaling (part_eco_1.rst), which reads less setup slack than the earlier rows did:
+part_route_2 reads -0.059 ns that way against +0.191 ns in its row. part_eco_1 was not taken;
+the partition is part_route_2 with the ECO of part_eco_2. From top_route_5 on, estimates at
+placement and global route scale capacitance by corner as well. top_route_5 was stopped in
+detailed routing. top_route_6's second ECO round ran with the stage scripts of the commit that
+adds its record, on the first round's database. RTL changes after freeze are in
+rtl_after_freeze.rst.

@@ -171,3 +171,14 @@ and MBIST passed as before, the MBIST status read 465 tap_tck cycles after the s
 
 All three passed again on the routed netlist of top_route_4, whose chain 7 returns to the core
 clock through a second lockup latch and ends on a core register.
+
+The three simulations ran again on the routed netlists of part_eco_2 and top_route_6 at four
+threads (``make scansim fourstate mbistsim THREADS=4``) and all three passed:
+
+- Scan shift: all ten chains. The partition's chains have 1,050 and 1,049 flops. The top
+  chains run through 416 top flops each (412 on chain 7, with 89 register-port flops between
+  two lockup latches), 1,461 to 1,466 flops in all. The top keeps 108 more registers than
+  before now that synthesis no longer merges equal ones.
+- Four-state: no control output unknown after reset.
+- MBIST: March C- on all 19 SRAMs through the TAP, done and passed with no fail bit. The status
+  was read 465 tap_tck cycles after the start, and the run took 99 s.

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage eco
+# From the second ECO round
+load_stage eco2
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
@@ -16,4 +17,4 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_parasitics $build_dir/final.spef
-report_top_closure final [list router_markers [drc_count $report_dir/eco_drc.rpt] antenna_nets $antenna_nets]
+report_top_closure final [list router_markers [drc_count $report_dir/eco2_drc.rpt] antenna_nets $antenna_nets]

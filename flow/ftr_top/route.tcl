@@ -66,6 +66,87 @@ proc inst_nets {inst} {
 # The ECO's routing: the changed nets lose their wires and get new guides by the incremental
 # global route, the detailed router routes them around the wires that stay, and the antenna
 # rounds follow, as in the first pass
+# Useful skew for the endpoints that the repair leaves short of setup: a delay cell in front of
+# the register's clock pin, where its hold at both corners and the paths that it launches have
+# ample room (top_route_6: u_xbar.xi_data0[44] at -0.063 ns, with +0.50 ns of hold and 5.13 ns
+# on the paths from it)
+proc skew_setup_endpoints {margin} {
+  set delays {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+  set skewed 0
+  # Endpoint names first: a path end does not survive a change of the netlist
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $margin] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach endpoint $endpoints {
+    if {![regexp {^(.*)/D$} $endpoint -> register]} continue
+    set cell [get_cells $register]
+    set data_pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set output_pin [get_pins -of_objects $cell -filter "lib_pin_name == Q"]
+    set slack [get_property $data_pin slack_max]
+    set hold [get_property $data_pin slack_min]
+    set launched [get_property $output_pin slack_max]
+    if {$slack >= $margin || $hold < 0.3 || $launched < 1.0 || $margin - $slack > 0.3} {
+      puts [format "ECO: no skew for %s (setup %.3f, hold %.3f, launched paths %.3f ns)" \
+        $register $slack $hold $launched]
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set name skew_$skewed
+    insert_buffer -buffer_cell [lindex $delays 0] -net [get_nets -of_objects $clock_pin] \
+      -load_pins $clock_pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    set clock_net [[$inst findITerm CLK] getNet]
+    $clock_net setSigType CLOCK
+    set delay_cell [[$clock_net getFirstOutput] getInst]
+    foreach master $delays {
+      $delay_cell swapMaster [[ord::get_db] findMaster $master]
+      if {[get_property $data_pin slack_max] >= $margin} break
+    }
+    puts [format "ECO: %s clocked later through %s, setup %.3f to %.3f ns, hold %.3f ns" $register \
+      [[$delay_cell getMaster] getName] $slack [get_property $data_pin slack_max] [get_property $data_pin slack_min]]
+    incr skewed
+  }
+  return $skewed
+}
+
+# Drivers over their capacitance or slew limit take the next drive strength of their cell
+proc upsize_overloaded_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq ""} continue
+    set net [get_nets -quiet -of_objects $pin_object]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size]} continue
+    foreach bigger {2 4 8 16} {
+      if {$bigger <= $size} continue
+      set larger [[ord::get_db] findMaster ${base}_$bigger]
+      if {$larger ne "NULL" && $larger ne ""} {
+        $inst swapMaster $larger
+        incr resized
+        puts "ECO: $name from $master to ${base}_$bigger"
+        break
+      }
+    }
+  }
+  return $resized
+}
+
 proc eco_route {changed connections} {
   set rerouted {}
   foreach inst $changed {
@@ -80,8 +161,18 @@ proc eco_route {changed connections} {
       dict set rerouted $name 1
     }
   }
+  # The clock trunks (nets with a non-default rule) are routed again in every round: the first
+  # round's global route writes new guides for every net, their old wires no longer lie in
+  # them, and the detailed router lost their connections there (DRT-0206, top_route_6's second
+  # round)
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && $rule ne ""} {
+      dict set rerouted [$net getName] 1
+    }
+  }
   puts "ECO: [llength $changed] new, resized or moved cells on [dict size $rerouted] nets"
-  set out [open $::report_dir/eco_nets.txt w]
+  set out [open $::report_dir/${::eco_stage}_nets.txt w]
   puts $out [join [lsort [dict keys $rerouted]] \n]
   close $out
   foreach name [dict keys $rerouted] {
@@ -91,10 +182,10 @@ proc eco_route {changed connections} {
     }
   }
   global_connect
-  file delete $::report_dir/eco_congestion.rpt
+  file delete $::report_dir/${::eco_stage}_congestion.rpt
   with_partitions_as_cover global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::report_dir/eco_congestion.rpt
-  set overflow [overflow_count $::report_dir/eco_congestion.rpt]
+    -congestion_report_file $::report_dir/${::eco_stage}_congestion.rpt
+  set overflow [overflow_count $::report_dir/${::eco_stage}_congestion.rpt]
   if {$overflow > 10} {
     error "incremental global routing in the ECO left $overflow congested gcells"
   }
@@ -210,18 +301,24 @@ if {$step eq "global"} {
   save_stage grt
 } elseif {$step eq "eco"} {
   # Timing ECO on the routed database with its extracted parasitics: electrical, setup and hold
-  # repair, the new and resized cells legalized around the rest, then detailed routing again
-  load_stage route
+  # repair, the new and resized cells legalized around the rest, then detailed routing again.
+  # ECO_FROM and ECO_TO name the stages, so that a second round can start from the first
+  # (top_route_6's first round left one endpoint at -0.060 ns and two drivers at 310 fF).
+  set eco_from [env_or ECO_FROM route]
+  set eco_to [env_or ECO_TO eco]
+  load_stage $eco_from
   set_routing_layers -signal $signal_layers -clock $clock_layers
   pad_cells
-  set ::drc_report $report_dir/eco_drc.rpt
+  set from_drc_report $report_dir/${eco_from}_drc.rpt
+  set ::drc_report $report_dir/${eco_to}_drc.rpt
+  set ::eco_stage $eco_to
   set ::eco_routing 1
   set_propagated_clock [all_clocks]
   # The routed stage's own extraction: extracting in this session would reorder the wires in
   # memory, which the detailed router then reads back as diagonals (DRT-1010) and as shorts
   # (over 349,000 markers in a partition ECO)
-  read_parasitics $build_dir/route.spef
-  report_top_closure eco_before
+  read_parasitics $build_dir/$eco_from.spef
+  report_top_closure ${eco_to}_before
 
   # Root chain: the extracted tree is slower than the placement estimate that the clock stage
   # balanced, so the root's delay cells, common to every branch, are made faster until the
@@ -254,15 +351,16 @@ if {$step eq "global"} {
   set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [sta::worst_slack -min -scene slow] >= 0
     && [sta::worst_slack -max -scene fast] >= 0 && [sta::worst_slack -min -scene fast] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-    && [drc_count $report_dir/route_drc.rpt] == 0 && $rebalanced == 0}]
+    && [drc_count $from_drc_report] == 0 && $rebalanced == 0}]
   set block [ord::get_db_block]
   if {$met} {
     # The database in memory has lost the router's patches to extraction, so the routed
     # database itself is kept
     puts "ECO: the route meets timing and the electrical limits with no marker"
-    file copy -force $report_dir/route_drc.rpt $::drc_report
-    file copy -force $build_dir/route.odb $build_dir/eco.odb
-    file copy -force $report_dir/eco_before.rpt $report_dir/eco.rpt
+    file copy -force $from_drc_report $::drc_report
+    file copy -force $build_dir/$eco_from.odb $build_dir/$eco_to.odb
+    file copy -force $build_dir/$eco_from.spef $build_dir/$eco_to.spef
+    file copy -force $report_dir/${eco_to}_before.rpt $report_dir/$eco_to.rpt
     exit
   }
   remove_fillers
@@ -277,20 +375,34 @@ if {$step eq "global"} {
   # guides, and the detailed router keeps every other wire. Earlier ECOs removed every wire and
   # routed the whole level again: an untouched net of the partition came back 300 um longer,
   # and the top's clock wires moved (0.8 ns of slew at an SRAM clock pin in top_route_2).
+  #
+  # With ECO_SIZING = 1 the round repairs setup by resizing and pin swaps alone. The global
+  # router's start in a new session routes the whole top again and its end writes every net's
+  # guides, so the clock trunks are routed again in each round (eco_route).
+  set ::eco_sizing [expr {[env_or ECO_SIZING 0] == 1}]
   global_connect
   routing_adjustments
   with_partitions_as_cover global_route -start_incremental
-  read_parasitics $build_dir/route.spef
+  read_parasitics $build_dir/$eco_from.spef
   puts [format "ECO: repair from setup %.3f ns at slow, hold %.3f ns at fast" \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+  # Useful skew first, on the extracted timing: after a repair the resizer's own estimates of the
+  # changed nets read 0.17 ns better than their routes did (top_route_6's second round)
+  skew_setup_endpoints $eco_setup_margin
   # Electrical and hold repair only where they are missed, so that the routed level changes
   # no more than its misses need
-  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-    repair_design_free $test_controls
-  }
-  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
-  if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
-    repair_timing_free $test_controls -hold -hold_margin 0.05
+  if {$::eco_sizing} {
+    upsize_overloaded_drivers
+    repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  } else {
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+      repair_design_free $test_controls
+    }
+    repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
+    if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
+      repair_timing_free $test_controls -hold -hold_margin 0.05
+    }
   }
 
   # Unchanged cells stay where they are while the new and resized ones are legalized
@@ -326,13 +438,13 @@ if {$step eq "global"} {
   set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   eco_route $changed $connections
   check_placement -verbose
-  set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-  save_stage eco
+  set antenna_nets [check_antennas -report_file $report_dir/${eco_to}_antennas.rpt]
+  save_stage $eco_to
 
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-  read_parasitics $build_dir/eco.spef
-  report_top_closure eco [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets \
+  write_spef $build_dir/$eco_to.spef
+  read_parasitics $build_dir/$eco_to.spef
+  report_top_closure $eco_to [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets \
     eco_cells [llength $changed]]
 } else {
   load_stage grt
