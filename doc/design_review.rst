@@ -14,9 +14,10 @@ included) and mbist, the single-port assertions at the SRAM pins, live in every 
 mutants of both levels, and the placement runs of both levels with their floorplan, grid and
 sizing checks (runs/). A cover marked
 planned has not run yet. The clock tree, routing, GDS and a full sign-off run of both levels
-have run once (runs/part_route_2.rst, top_route_1.rst, signoff_1.rst), with the partition's IR
-and EM inside their limits and timing still open at both levels. The scan shift, four-state
-and MBIST simulations pass on the routed netlists (runs/netlist_sims.rst).
+have run to the end at both levels. The latest runs, on part_eco_2 and top_route_6, are
+SIGNOFF PASS at both levels (runs/signoff_3.rst); supply EM at the top's VSS collector stays
+open in the project's own check. The scan shift, four-state and MBIST simulations pass on the
+routed netlists (runs/netlist_sims.rst).
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +94,7 @@ and MBIST simulations pass on the routed netlists (runs/netlist_sims.rst).
      - The 50 ns counted from the falling edge with a written reason, and the TDO flop fixed
        in the west margin.
      - The bench's TDO monitor, which fails any change away from the falling edge, in the
-       mbist and resets runs. Top timing in every mode and corner (signoff_1, open).
+       mbist and resets runs. Top timing in every mode and corner (signoff_3, passes).
    * - R8
      - One TopMetal1 collector feeding straps of both nets shorts VDD to VSS, top straps over
        the whole die overlap the partitions' grids, and Metal5 straps run parallel to the
@@ -102,10 +103,12 @@ and MBIST simulations pass on the routed netlists (runs/netlist_sims.rst).
      - Two collectors on different layers in the north margin (VDD on 20 um of TopMetal1,
        VSS on two slit bands of Metal5, 416 TopVia1 cuts a VSS pin). Partition straps end as
        its pins, TopMetal1 via stacks reach the rails, and Metal5 is used only over SRAM
-       supply pins. The top's sign-off of top_route_4 passes IR (0.49% on VSS) and DRC; EM
-       at the VSS drops is 110% of its share (runs/signoff_2.rst).
+       supply pins. The top's sign-off of top_route_6 passes IR (0.36% on VDD, 0.30% on
+       VSS) and DRC. EM at the VSS collector's bridges is 296% of its share and at the pin
+       drops 109%; it stays open (runs/signoff_3.rst).
      - Grid check on VDD and VSS at both levels in the first placement run. LVS, IR and EM
-       of the partition pass (signoff_1); the top's are open.
+       of the partition pass (signoff_1 to signoff_3); the top's LVS and IR pass (signoff_3),
+       its VSS EM is open.
    * - M1
      - One fail bit per partition cannot name the failing SRAM.
      - minor
@@ -126,7 +129,8 @@ and MBIST simulations pass on the routed netlists (runs/netlist_sims.rst).
        SRAMs' MBIST compare now takes the raw output from a register first.
      - First placement run with ideal clocks (estimates): partition setup +0.311 ns, top
        -0.510 ns on the weight SRAM output before the compare fix. Clock tree with the
-       offset (part_route_2, 0.65 to 0.67 ns); flat clock script (signoff_1, open).
+       offset (part_route_2, 0.65 to 0.67 ns); flat clock script on top_route_6, 0.67 to
+       0.74 ns at slow at all 19 SRAMs (signoff_3, passes).
    * - M4
      - The Metal5 count over P1 left out the register port and TAP wires.
      - minor
@@ -154,7 +158,7 @@ and MBIST simulations pass on the routed netlists (runs/netlist_sims.rst).
      - Setup was timed only at the slow corner.
      - minor
      - Setup and hold at every corner.
-     - Signoff timing at the slow and fast corners (signoff_1, open at both levels).
+     - Signoff timing at the slow and fast corners (signoff_3, passes at both levels).
    * - M8
      - The locked ceiling of 30,000 cells does not stop a partition beyond the 20,000-cell
        limit for a second multiplier.

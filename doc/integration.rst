@@ -34,15 +34,15 @@ x = (i + 0.5) W / 10 for i = 0 to 9, each pin 28 um wide with VDD west of the ta
 of it. In the fixed outline that is x = 229.82, 689.47, 1,149.12 and so on in steps of
 459.65 um from the west edge. Inside the block a 15-row north margin carries a TopMetal1 VDD
 collector (20 um) over a Metal5 VSS collector in two bands with a 3 um slit. Each pin carries
-about 15 mA at the peak workload (the top's sign-off reads 181 mW in all). The block's
+about 15 mA at the peak workload (the top's sign-off reads 182 mW in all). The block's
 electromigration rule is 35% of the LEF DC current density, for 20 years at 110 C. At that
 rule each TopVia2 array from the chip's rail onto a pin needs at least 5 cuts (15 mA against
 3.5 mA a cut).
 
 The block's static IR budget counts from its supply pins inward: 2% per rail at 1.25 times
 the peak workload's power, shared as 1.0% in the top and 0.6% in a partition. The chip's
-own drop to the pins comes in addition. The top's sign-off of top_route_4 reads 0.34% on VDD
-and 0.49% on VSS (runs/signoff_2.rst).
+own drop to the pins comes in addition. The top's sign-off of top_route_6 reads 0.36% on VDD
+and 0.30% on VSS (runs/signoff_3.rst).
 
 
 Clocks

@@ -977,12 +977,14 @@ Ten VDD and ten VSS pins sit on TopMetal1 on the north edge, one pair at each of
 x = (i + 0.5) W / 10, where the chip's TopMetal2 rails drop their vias. Each pin is 28 um wide.
 The 15-row north margin holds two collectors on different layers, so that no shape of one net
 crosses the other on one layer. The VSS collector is Metal5 in two bands with a 3 um slit
-between them, bridged every 100 um, because Metal5 wider than 30 um needs slits. The VDD
+between them, bridged every 100 um by 15 um of Metal5, because Metal5 wider than 30 um needs
+slits. The VDD
 collector, 20 um of TopMetal1, runs above it. Each VSS pin drops to the Metal5 collector
 through 416 TopVia1 cuts. VDD straps run south from the VDD collector on TopMetal1. VSS straps
 stop short of it and drop to the Metal5 collector through TopVia1 arrays. Every shape of the
 margin is on the kit's 5 nm grid. The first sign-off of the top (five 12 um pairs and one
-54.7 um collector) failed DRC there and dropped 1.018% on VSS; top_route_4 passes both.
+54.7 um collector) failed DRC there and dropped 1.018% on VSS; top_route_4 and top_route_6
+pass both. The project's EM check still finds the bridges over their share (runs/signoff_3.rst).
 
 TopMetal1 straps run north to south, with via stacks down to the Metal1 rails. The top's
 straps run in pairs over T, the channels and the west margin, at a pitch of one eighteenth of

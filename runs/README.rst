@@ -27,7 +27,7 @@ top_route_5     ftr_top   bd887e0  global route  -0.260    -2.199    +0.065     
 part_eco_2      ftr_part  bd887e0  ECO           +0.095    0         +0.042     n/a       0    335,586
 top_route_6     ftr_top   bd887e0  detailed      -0.417    -2.479    +0.033     0         0    370,696
 top_route_6     ftr_top   bd887e0  ECO           -0.060    -0.060    +0.033     n/a       0    371,027
-top_route_6     ftr_top   (below)  ECO 2         +0.064    0         +0.018     n/a       0    371,054
+top_route_6     ftr_top   624e7de  ECO 2         +0.064    0         +0.018     n/a       0    371,054
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -40,6 +40,5 @@ capacitance scaling (part_eco_1.rst), which reads less setup slack than the earl
 part_route_2 reads -0.059 ns that way against +0.191 ns in its row. part_eco_1 was not taken;
 the partition is part_route_2 with the ECO of part_eco_2. From top_route_5 on, estimates at
 placement and global route scale capacitance by corner as well. top_route_5 was stopped in
-detailed routing. top_route_6's second ECO round ran with the stage scripts of the commit that
-adds its record, on the first round's database. RTL changes after freeze are in
+detailed routing. top_route_6's second ECO round ran on the first round's database. RTL changes after freeze are in
 rtl_after_freeze.rst.

@@ -1,10 +1,13 @@
 Top, sixth run to GDS, with two ECO rounds
 ==========================================
 
-This run took the top from synthesis to GDS at eight threads on the routed views of part_eco_2.
-The flow is that of commit bd887e0 and the working changes committed with this record. The
-clock tree and placement read the views of part_route_2; the two partitions differ only on the
-xi_data0 write-data paths. top_route_5 (the same flow with ripple-carry adders) was stopped
+This run took the top from synthesis to GDS at eight threads. Synthesis through the first ECO
+round ran with the flow of commit bd887e0. The second ECO round and the finishing stage ran with
+the scripts of commit 624e7de, which adds the round's resizing and useful skew and routes the
+clock trunks again in every round; a rebuild from that commit therefore runs both steps in the
+first round too. Placement and the clock tree read the views of part_route_2, and the later
+stages read those of part_eco_2. The two partitions differ only on the xi_data0 write-data
+paths. top_route_5 (the same flow with ripple-carry adders) was stopped
 during detailed routing, since its global route already missed by 0.260 ns. The figures come
 from the flow's reports in build/ftr_top/reports, and the sign-off of the result is in
 signoff_3.rst.
