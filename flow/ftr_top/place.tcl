@@ -33,7 +33,11 @@ foreach column {0 1 2 3} {
   lappend channels [odb::dbBlockage_create $block [ord::microns_to_dbu $west] 0 \
     [ord::microns_to_dbu [expr {$west + $channel_width}]] [ord::microns_to_dbu $core_top]]
 }
-global_placement -density $density -timing_driven -routability_driven
+# Timing-driven placement weighs nets by a virtual repair only: kept, its buffers from the first
+# timing pass (at an overflow of 0.63, with the cells still bunched) stayed on the edge lanes'
+# subtractor chain, one after nearly every gate, in top_route_8: 17 buffers, 3.5 ns of a path
+# that placement read at -1.951 ns
+global_placement -density $density -timing_driven -routability_driven -keep_resize_below_overflow 0
 foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }

@@ -157,6 +157,15 @@ proc skew_setup_endpoints {margin hold_floor} {
   set delays {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
   set scan_delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set skewed 0
+  # A skewed register's clock stays within the tree's own spread: no later than the latest
+  # register that the tree gives at the slow corner. Without that bound top_route_8's second
+  # round clocked a crossbar register at 5.831 ns against the rest's 4.891 to 5.5, and the
+  # flat skew over both levels' registers read 1.182 ns against the specification's 0.8.
+  lassign [::clock_arrival::measure clk] name pins means
+  set latest 0.0
+  dict for {pin corners} $pins {
+    set latest [expr {max($latest, 1e9 * [dict get $corners slow])}]
+  }
   # Endpoint names first: a path end does not survive a change of the netlist
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $margin] {
@@ -186,10 +195,16 @@ proc skew_setup_endpoints {margin hold_floor} {
     set clock_net [[$inst findITerm CLK] getNet]
     $clock_net setSigType CLOCK
     set delay_cell [[$clock_net getFirstOutput] getInst]
+    if {[clock_arrival [get_full_name $clock_pin] slow] > $latest} {
+      puts [format "ECO: no skew for %s, its clock would arrive after the tree's latest register at %.3f ns" \
+        $register $latest]
+      remove_buffers [$delay_cell getName]
+      continue
+    }
     set kept [$delay_cell getMaster]
     foreach master $delays {
       $delay_cell swapMaster [[ord::get_db] findMaster $master]
-      if {[pin_hold $data_pin] < $hold_floor} {
+      if {[pin_hold $data_pin] < $hold_floor || [clock_arrival [get_full_name $clock_pin] slow] > $latest} {
         $delay_cell swapMaster $kept
         break
       }
@@ -430,11 +445,13 @@ if {$step eq "global"} {
   # no marker stays as it is. Setup keeps a small margin for the difference between this
   # extraction and sign-off's, which read the same rules but not the same wires.
   # Hold is judged with the test controls free, since sign-off times the scan inputs in every
-  # mode, and keeps a target above zero for the same reason. Capacitance keeps a twentieth of
-  # its limit: top_route_6 signed off with a driver at 295.9 fF against 300.
+  # mode, and keeps a target above zero for the same reason. Capacitance keeps a tenth of
+  # its limit: top_route_6 signed off with a driver at 295.9 fF against 300, and top_route_8
+  # with place10315 at 305.9 fF that this extraction had read under the 285 fF kept then (the
+  # two extractions read the same rules, not the same wires, about 7% apart on that net).
   set eco_setup_margin 0.1
   set eco_hold_target 0.05
-  set eco_capacitance_limit 0.285
+  set eco_capacitance_limit 0.27
   set_max_capacitance $eco_capacitance_limit [current_design]
   set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [eco_worst_hold slow] >= $eco_hold_target
     && [sta::worst_slack -max -scene fast] >= 0 && [eco_worst_hold fast] >= $eco_hold_target
