@@ -222,6 +222,13 @@ ci:
 clean:
 	rm -rf $(PART) $(TOP)
 
+# Wire capacitance per routing layer fitted to the top's extraction (the values in
+# flow/ftr_top/route.tcl come from a trial top's route stage, runs/wire_rc_1.rst)
+.PHONY: wire-rc-fit
+wire-rc-fit: $(TOP)/route.odb
+	PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC) $(OPENROAD) -log $(TOP)/logs/wire_rc_dump.log flow/ftr_top/wire_rc_dump.tcl
+	$(PYTHON_EXE) flow/wire_rc_fit.py --def $(TOP)/reports/wire_rc_route.def --caps $(TOP)/reports/wire_caps_route.txt
+
 # The project's own checks on the finished levels, beside sign-off: flat timing of every mode at
 # both corners (one corner a session), supply EM and the IR shares from sign-off's runs, the
 # floorplan of both levels and the sizing rule. Nothing here rebuilds the layout, and every

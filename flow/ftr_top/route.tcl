@@ -16,6 +16,34 @@ proc with_partitions_as_cover {args} {
   return -options $options $message
 }
 
+# Wire capacitance of the routing layers from the top's own extraction. The platform's values
+# come from a correlation on small blocks and give Metal5, which carries half of the top's
+# signal wire, 0.086 fF/um, while a fit of the extracted wire capacitance of the 18,745 routed
+# signal nets of a trial top against their routed length on each layer gives 0.164 (runs/
+# wire_rc_1.rst). Long nets there read 1.4 to 1.5 times their global-route estimate after
+# extraction, and the route lost up to 1.1 ns of setup that global routing had shown met.
+# Metal2 keeps the platform's higher value. Capacitance in pF/um at the typical corner, scaled
+# for each corner as corner_wire_rc scales it. set_layer_rc sets a resistance that it isn't
+# given to zero, so the platform's (kOhm/um) are repeated, and TopMetal1's is the technology
+# LEF's 0.021 Ohm per square at 1.64 um.
+proc routed_layer_rc {} {
+  set wires {
+    Metal2    {2.53519e-3 1.69e-4}
+    Metal3    {1.54329e-3 1.83e-4}
+    Metal4    {6.31424e-4 2.02e-4}
+    Metal5    {6.84051e-4 1.64e-4}
+    TopMetal1 {1.28e-5    1.43e-4}
+  }
+  set scales {slow 1.12 typ 1.0 fast 0.88}
+  foreach corner $::corners {
+    dict for {layer values} $wires {
+      lassign $values resistance capacitance
+      set_layer_rc -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * [dict get $scales $corner]}] -corner $corner
+    }
+  }
+}
+
 # In an ECO the router goes over the wires that stay, and some of them need routing again
 # (eco_detailed_route)
 proc route_detailed {} {
@@ -332,6 +360,7 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   pad_cells
   set_propagated_clock [all_clocks]
+  routed_layer_rc
   set_dont_use {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf*}
 
   # The partitions' abstracts carry no antenna areas, so a wire across their edge can break
@@ -411,6 +440,7 @@ if {$step eq "global"} {
   set ::eco_stage $eco_to
   set ::eco_routing 1
   set_propagated_clock [all_clocks]
+  routed_layer_rc
   # The routed stage's own extraction: extracting in this session would reorder the wires in
   # memory, which the detailed router then reads back as diagonals (DRT-1010) and as shorts
   # (over 349,000 markers in a partition ECO)
