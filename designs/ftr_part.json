@@ -42,7 +42,8 @@
       "+test=frame",
       "+test=regwrite",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=coupling +coupling_sram=0"
     ]
   },
   "spec": "doc/specification.rst",

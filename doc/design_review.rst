@@ -10,7 +10,8 @@ the RTL, the constraints or the floorplan.
 The covers that exist are the model's tests (``tests/test_model.py``, 29 tests, each of 18
 deliberate faults caught by at least one of them), the bench runs workload, frame (the frame,
 lowmode, ramp and tilt cases, tilt with backpressure), regwrite, resets (the framing cases
-included) and mbist, the single-port assertions at the SRAM pins, live in every bench run, coverage and
+included), mbist and, at the partition's level, coupling (March C- on a coupling fault planted in
+one partition SRAM), the single-port assertions at the SRAM pins, live in every bench run, coverage and
 mutants of both levels, and the placement runs of both levels with their floorplan, grid and
 sizing checks (runs/). A cover marked
 planned has not run yet. The clock tree, routing, GDS and a full sign-off run of both levels

@@ -7,8 +7,11 @@ synth = "build/ftr_part/ftr_part.v"
 odb = "build/ftr_part/final.odb"
 gds = "build/ftr_part/final.gds"
 
+# the bench's own model, which plants a coupling fault for the coupling run and otherwise
+# behaves as the kit's
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/sram_512x32_fault.sv"]
 
 # the top's memories, for the top-level bench that tests the partition where it stands
 [[macro]]

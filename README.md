@@ -13,16 +13,24 @@ to east: P0, P1, T, P2, P3; 4,596 um by 1,149 um). It was drawn by flow/gds_pict
 
 ## Status
 
-The design is **not signed off**. One `make signoff THREADS=8` from a clean checkout of commit
-3002875 (clean run 2, runs/clean_2.rst) built both levels to GDS and gave SIGNOFF PASS for the
+The design is **not signed off**. The last complete run, one `make signoff THREADS=8` from a
+clean checkout of commit 3002875 (clean run 2, runs/clean_2.rst), gave SIGNOFF PASS for the
 partition (`ftr_part`, layout part_route_4) and SIGNOFF FAIL for the top (`ftr_top`, layout
-top_route_8): setup misses by 0.862 ns on 14 crossbar endpoints at the slow corner, one driver
-carries 305.9 fF against 300 fF, and DRC finds three TopMetal1 spacings of 1.0 um in the north
-margin. The project's own flat timing check fails on the same setup paths and on a core skew of
-1.182 ns. Each miss stands in `signoff/pending`. The supply EM miss of the previous layout is
-closed: the north margin was redrawn with five taps and both collectors on TopMetal1, and the
-rebuilt top passes the own EM check and sign-off's IR check. Hold at the top is +0.074 ns at
-fast, and both GDS pass the stricter antenna deck.
+top_route_8): setup missed by 0.862 ns on 14 crossbar endpoints at the slow corner, one driver
+carried 305.9 fF against 300 fF, and DRC found three TopMetal1 spacings of 1.0 um in the north
+margin. The project's own flat timing check failed on the same setup paths and on a core skew
+of 1.182 ns. Hold at the top was +0.074 ns at fast, and both GDS passed the stricter antenna
+deck and the own EM check.
+
+The scripts have been changed at each cause since (runs/wire_rc_1.rst): timing-driven placement
+no longer keeps its early buffers, which had put 17 buffers on the worst path; the top's
+routing stages estimate wires with layer capacitance fitted to its own extraction, where the
+platform's values read Metal5 at half of it; useful skew no longer clocks a register later than
+the tree's latest one; the ECO repairs capacitance to 270 fF; and the north margin keeps 2 um
+between strap ends. A trial top with these scripts read +0.016 ns extracted before its ECO,
+against -0.598 ns for top_route_8. signoff/pending is empty in the commit that carries them,
+since sign-off fails a row under which nothing fails; clean run 3 from that commit decides,
+and until it is recorded the misses above stand.
 
 RTL freeze is declared at the RTL of commit fd1c45b; the changes since are listed in
 runs/rtl_after_freeze.rst. The outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um
@@ -91,9 +99,11 @@ Open:
 
 Known weaknesses:
 
-- One control mutant of the partition (99, a bank's down elements cut to one word) survives: the
-  SRAM models have no faults, so no port shows it. Two more survivors change nothing the design
-  can reach (runs/mutants_1.rst).
+- Two mutant survivors (100 in the partition, 6 at the top) change nothing the design can
+  reach. Mutant 99 (a bank's down elements cut to one word) is caught by the partition bench's
+  coupling run, which plants a coupling fault in one SRAM through the bench's own SRAM model
+  (runs/mutants_1.rst). The bench's runs take 29 to 39 s of the 40 s that sign-off allows,
+  depending on the machine's load.
 - The phase has a precision floor of about 20 to 34 LSB RMS after four iterations, whatever
   the input amplitude (`doc/specification.rst`).
 - slope_ready stays high while a long burst is being discarded, even when CONTROL.hold is set
