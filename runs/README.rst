@@ -35,6 +35,18 @@ top_route_8     ftr_top   3002875  global route  -0.031    -0.059    +0.051     
 top_route_8     ftr_top   3002875  detailed      -0.598    -5.497    +0.034     n/a       0    372,567
 top_route_8     ftr_top   3002875  ECO           -0.955    -10.70    +0.074     n/a       0    374,097
 top_route_8     ftr_top   3002875  ECO 2         -0.862    -8.734    +0.074     n/a       0    374,973
+top_route_9     ftr_top   cc3ddba  placement     -0.941    -10.90    -0.289     n/a       n/a  346,362
+top_route_9     ftr_top   cc3ddba  global route  +0.158    0         +0.050     0         n/a  375,131
+top_route_9     ftr_top   cc3ddba  detailed      -0.976    -11.16    +0.021     n/a       0    375,131
+top_route_9     ftr_top   76c3d5c  global route  +0.144    0         +0.050     0         n/a  376,738
+top_route_9     ftr_top   76c3d5c  detailed      +0.016    0         +0.017     n/a       0    376,738
+top_route_9     ftr_top   76c3d5c  ECO           +0.044    0         +0.075     n/a       0    377,963
+top_route_9     ftr_top   76c3d5c  ECO 2         +0.021    0         +0.068     n/a       0    379,748
+part_route_5    ftr_part  79c0417  detailed      +0.188    0         +0.050     0         0    338,591
+top_route_10    ftr_top   79c0417  global route  +0.144    0         +0.050     0         n/a  376,738
+top_route_10    ftr_top   79c0417  detailed      +0.016    0         +0.017     n/a       0    376,738
+top_route_10    ftr_top   79c0417  ECO           +0.044    0         +0.075     n/a       0    377,963
+top_route_10    ftr_top   79c0417  ECO 2         +0.021    0         +0.068     n/a       0    379,748
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -55,5 +67,12 @@ figures, and the top failed setup, one capacitance and three DRC spacings; its s
 -0.862 ns as its flow did. The layout pictures in img/ are of part_route_4 and top_route_8, and
 ftr_top_gds.png shows top_route_8's GDS with the partitions merged. The north margin's trial on
 top_route_6 (IR and EM only) is in top_margin_1.rst, the stricter antenna deck's first runs in
-antenna_1.rst and the mutant survivors in mutants_1.rst. RTL changes after freeze are in
+antenna_1.rst and the mutant survivors in mutants_1.rst. top_route_9 is a trial top on clean
+run 2's floorplan and part_route_4's views (wire_rc_1.rst): placement without the timing-driven
+pass's buffers, then routing with the platform's wire capacitance and, from 76c3d5c, with
+capacitance fitted to the top's extraction; its ECO rounds met timing but left drivers at up
+to 780 fF after a detour of the incremental global route. part_route_5 and top_route_10 are
+the third clean run (clean_3.rst, 210 minutes): the partition signed off again and passed its
+release run, and the top passed every check but electrical, on the trial's figures. The layout
+picture ftr_top_gds.png in img/ is now of top_route_10's GDS with the partitions merged. RTL changes after freeze are in
 rtl_after_freeze.rst.

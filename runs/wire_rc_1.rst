@@ -79,5 +79,65 @@ detailed route, extracted    -0.598        -0.976        +0.016
 With the fitted values global routing starts 0.5 ns worse and the repair, which now sees the
 long nets as they will route, takes it to +0.144 ns; the extracted route then reads +0.016 ns,
 with hold +0.017 ns at fast. Fifteen drivers, most of them on the weight store's broadcast
-buses, read 300 to 330 fF extracted, for the ECO to repair. The trial's ECO rounds were not finished when this
-was written; clean run 3 carries both changes.
+buses, read 300 to 330 fF extracted, for the ECO to repair.
+
+The ECO rounds
+--------------
+
+The trial's first ECO round (capacitance limit 270 fF) found 188 drivers over it, inserted 65
+buffers, skewed five crossbar registers by a buf_2 each (within the new bound), repaired hold
+to +0.081 ns, added 494 partition-edge diodes and rerouted 1,734 nets of 911 changed cells. It
+read setup +0.044 ns and hold +0.075 ns, but 205 drivers over 270 fF, up to 720 fF, and the
+second round (sizing only) left 178, up to 780 fF. Sign-off's limit is 300 fF, so the trial
+would fail its capacitance check.
+
+The caps did not come from the repair. Comparing the route's extraction with the round's, 113
+nets grew by more than half and by more than 50 fF, most of them the weight store's buses to
+P0 and the buffers that drive them: net15140 (wire15141 to u_part0/xi_data1[9]) went from 109
+to 584 fF, its Metal5 from 939 to 3,592 um. Its pins did not move. Its global-route guides in
+the ECO's database reach x = 7 um, across the whole of P0 and back, while the partition pin
+lies at x = 873 um. Rerouting that net alone in a scratch session (global_route
+-start_incremental, its wire destroyed, -end_incremental, partitions as cover cells as in the
+flow) gave guides that end at the pin (westmost x = 871 um). The detour therefore comes from the
+incremental global route of the 1,734 nets together, most of them in the 35 um channels beside
+the partitions. A scratch ECO with detailed_route in place of eco_detailed_route gave the same
+figures to the last digit, so the detailed router only follows the guides. Clean run 2's ECO
+shows the same effect on a smaller scale: 73 nets grew by more than half. That may account for
+much of the 0.36 ns that its first round lost, which was not traced path by path.
+
+Two scratch ECO rounds on the same route (not committed) narrowed the cause down to the
+diodes that the round adds beside the partitions:
+
+=====================================  ===========  ===========  ============
+first ECO round on the trial's route   as run        no new       diodes moved
+                                                     diodes       where free
+=====================================  ===========  ===========  ============
+new partition-edge diodes              494          0            456 (38 moved)
+cells changed / nets rerouted          911 / 1,734  417 / 1,435  885 / 1,752
+nets grown by half and by 50 fF        113          17           120
+setup, slow (ns)                       +0.044       +0.016       n/a
+hold, fast (ns)                        +0.075       +0.073       n/a
+worst cell driver (fF)                 720          420          n/a
+=====================================  ===========  ===========  ============
+
+Without the round's diodes only 17 nets grew, but a round without them leaves the new nets at
+the partition pins unprotected against the antenna rule, and a repair buffer still drove 420 fF
+over a long net. Moving a diode that a split had left on the driver's side to the net that now
+reaches the pin served only 38 of the places, and the detours came back with the 456 new ones.
+Why the new diodes send the incremental global route over P0 is not known yet.
+
+What the ECO needs next is to reroute less: no hold or electrical buffer on a partition-edge net
+unless its miss needs it, no diodes added in a round unless a new load needs one, and a check
+after the incremental global route that no rerouted net's guides reach far beyond its pins'
+box, which stops the round. That has not been written or run yet. Clean run 3 carries the
+placement and wire-capacitance changes above with the ECO as it stands.
+
+===========================  ==========  ==========  ==========
+trial (top_route_9)          route       ECO         ECO 2
+===========================  ==========  ==========  ==========
+setup, slow (ns)             +0.016      +0.044      +0.021
+hold, fast (ns)              +0.017      +0.075      +0.068
+drivers over the limit       15 of 300   205 of 270  178 of 270
+worst capacitance (fF)       330         720         780
+cell area (um2)              376,738     377,963     379,748
+===========================  ==========  ==========  ==========
