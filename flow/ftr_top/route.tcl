@@ -93,13 +93,13 @@ proc inst_nets {inst} {
 
 # Diodes at the partitions' edges: beside each partition input pin, in the channel that it
 # faces, and beside each cell that a partition output drives, unless one of the net's diodes
-# is already within 10 um. Run again after each repair, whose buffers become new loads: in
+# is already within near_um. Run again after each repair, whose buffers become new loads: in
 # top_route_6 a repair buffer 28 um from its net's diode read an antenna ratio of 226 under
 # the stricter deck.
-proc partition_edge_diodes {} {
+proc partition_edge_diodes {{near_um 10.0}} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set near [ord::microns_to_dbu 10.0]
+  set near [ord::microns_to_dbu $near_um]
   set added 0
   foreach part [part_instances] {
     set box [$part getBBox]
@@ -272,12 +272,16 @@ proc upsize_overloaded_drivers {} {
     set net [get_nets -quiet -of_objects $pin_object]
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
     }
   }
+  # The database's names keep the escapes of the netlist (g_bank\[0\]), which the timer's
+  # full names drop, so each cell is found through the timer: by name, clean run 3's second
+  # round found none of the weight store's bus registers and left them at up to 774 fF
   set resized 0
-  foreach name [dict keys $drivers] {
-    set inst [[ord::get_db_block] findInst $name]
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || $inst eq ""} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> base size]} continue
@@ -285,7 +289,9 @@ proc upsize_overloaded_drivers {} {
       if {$bigger <= $size} continue
       set larger [[ord::get_db] findMaster ${base}_$bigger]
       if {$larger ne "NULL" && $larger ne ""} {
-        $inst swapMaster $larger
+        if {![$inst swapMaster $larger]} {
+          error "ECO: $name could not take ${base}_$bigger in place of $master"
+        }
         incr resized
         puts "ECO: $name from $master to ${base}_$bigger"
         break
@@ -293,6 +299,35 @@ proc upsize_overloaded_drivers {} {
     }
   }
   return $resized
+}
+
+# Rerouted nets whose guides reach more than margin_um beyond the box of their pins, listed
+# worst first in the ECO's report folder. A detour of the incremental global route shows here
+# before detailed routing fixes it into the wires.
+proc guide_detours {names margin_um} {
+  set margin [ord::microns_to_dbu $margin_um]
+  set detours {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || $net eq ""} continue
+    set pins [$net getTermBBox]
+    set reach 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set reach [expr {max($reach, [$pins xMin] - [$box xMin], [$box xMax] - [$pins xMax],
+        [$pins yMin] - [$box yMin], [$box yMax] - [$pins yMax])}]
+    }
+    if {$reach > $margin} {
+      lappend detours [list $name [ord::dbu_to_microns $reach]]
+    }
+  }
+  set detours [lsort -real -decreasing -index 1 $detours]
+  set out [open $::report_dir/${::eco_stage}_detours.txt w]
+  foreach detour $detours {
+    puts $out [format "%-60s %8.1f um" {*}$detour]
+  }
+  close $out
+  return [llength $detours]
 }
 
 proc eco_route {changed connections} {
@@ -337,6 +372,7 @@ proc eco_route {changed connections} {
   if {$overflow > 10} {
     error "incremental global routing in the ECO left $overflow congested gcells"
   }
+  puts "ECO: [guide_detours [dict keys $rerouted] 100.0] rerouted nets with guides over 100 um beyond their pins"
   filler_placement $::fill_cells
   global_connect
   route_detailed
@@ -545,7 +581,15 @@ if {$step eq "global"} {
   }
   puts [format "ECO: after repair setup %.3f ns at slow, hold %.3f ns at fast with the test controls free" \
     [sta::worst_slack -max -scene slow] [eco_worst_hold fast]]
-  puts "ECO: partition edge diodes [partition_edge_diodes]"
+  # A diode is legalized away from the place asked for, in the crowded channels beside the
+  # partitions by up to 40 um: in clean run 3's routed top, 501 of the 1,081 places had their
+  # nearest diode 10 to 68 um away, most under 40. With the 10 um test of the earlier stages the
+  # ECO put a second diode beside 494 pins that already had one, their nets were routed again,
+  # and the incremental global route sent about 110 of them over P0 and back (runs/wire_rc_1.rst).
+  # The ECO therefore adds a diode only where a net has none within 40 um, which is where a
+  # repair made a new net at a partition pin or a new load of a partition output; the stricter
+  # antenna deck on the final GDS judges the result.
+  puts "ECO: partition edge diodes [partition_edge_diodes 40.0]"
 
   # Unchanged cells stay where they are while the new and resized ones are legalized
   set changed {}
