@@ -260,12 +260,57 @@ proc skew_setup_endpoints {margin hold_floor} {
   return $skewed
 }
 
-# Drivers over their capacitance or slew limit take the next drive strength of their cell
-proc upsize_overloaded_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -max_slew -violators
-  set text [sta::redirect_string_end]
+# Capacitance limits of the standard cells' output pins at the slow corner, from their Liberty
+proc liberty_capacitance_limits {} {
+  set limits [dict create]
+  set in [open $::platform_dir/lib/sg13g2_stdcell_$::std_corner(slow).lib]
+  set cell ""
+  set pin ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} continue
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} continue
+    if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $in
+  if {![dict size $limits]} {
+    error "no capacitance limit read from the standard cells' Liberty"
+  }
+  return $limits
+}
+
+# Drivers over a fraction of their cell's capacitance limit, or over the slew limit, take the next
+# drive strength of their cell. The limit is the Liberty's (300 fF for a size 1, 600 fF for a size
+# 2, and so on), which is what sign-off judges. A routed net changes by up to 90 fF when an ECO
+# round routes it again (0.224 to 0.308 pF on a weight-store bus register between the two rounds
+# replayed on clean run 3's route), so the first round upsizes from 60% of the limit and the
+# second, the last, from 80%.
+proc upsize_overloaded_drivers {fraction} {
+  if {![info exists ::capacitance_limits]} {
+    set ::capacitance_limits [liberty_capacitance_limits]
+  }
   set drivers {}
+  # The smallest limit of any output pin is 300 fF: the design's limit goes below the fraction
+  # of it for the report, and back to the ECO's own after it
+  set_max_capacitance [expr {$fraction * 0.3}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_capacitance $::eco_capacitance_limit [current_design]
+  foreach {line pin load} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq ""} continue
+    set cell [get_cells -of_objects $pin_object]
+    set key [get_property $cell ref_name]/[get_property $pin_object lib_pin_name]
+    if {![dict exists $::capacitance_limits $key]} continue
+    if {$load > $fraction * [dict get $::capacitance_limits $key]} {
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
     set pin_object [get_pins -quiet $pin]
     if {$pin_object eq ""} continue
@@ -517,8 +562,8 @@ if {$step eq "global"} {
   # two extractions read the same rules, not the same wires, about 7% apart on that net).
   set eco_setup_margin 0.1
   set eco_hold_target 0.05
-  set eco_capacitance_limit 0.27
-  set_max_capacitance $eco_capacitance_limit [current_design]
+  set ::eco_capacitance_limit 0.27
+  set_max_capacitance $::eco_capacitance_limit [current_design]
   set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [eco_worst_hold slow] >= $eco_hold_target
     && [sta::worst_slack -max -scene fast] >= 0 && [eco_worst_hold fast] >= $eco_hold_target
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
@@ -566,10 +611,11 @@ if {$step eq "global"} {
   # no more than its misses need. Capacitance is repaired against the ECO's own limit alone,
   # without the earlier stages' margins.
   if {$::eco_sizing} {
-    upsize_overloaded_drivers
+    puts "ECO: [upsize_overloaded_drivers 0.8] drivers upsized"
     repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
   } else {
+    puts "ECO: [upsize_overloaded_drivers 0.6] drivers upsized"
     if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
       set ::repair_design_args {-max_wire_length 1500}
       repair_design_free $test_controls
