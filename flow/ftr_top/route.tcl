@@ -209,7 +209,10 @@ proc skew_setup_endpoints {margin hold_floor} {
     set slack [get_property $data_pin slack_max]
     set hold [pin_hold $data_pin]
     set launched [get_property $output_pin slack_max]
-    if {$slack >= $margin || $hold < $hold_floor + 0.25 || $launched < 1.0 || $margin - $slack > 0.3} {
+    # The delay cell's own steps below keep the hold floor; this only passes over registers with
+    # too little hold to gain anything (0.25 ns here left u_phase_out.fill[4]_reg, at -0.011 ns
+    # with +0.315 ns of hold, without skew in a replay of the second round on clean run 3's route)
+    if {$slack >= $margin || $hold < $hold_floor + 0.1 || $launched < 1.0 || $margin - $slack > 0.3} {
       puts [format "ECO: no skew for %s (setup %.3f, hold %.3f, launched paths %.3f ns)" \
         $register $slack $hold $launched]
       continue
@@ -238,6 +241,12 @@ proc skew_setup_endpoints {margin hold_floor} {
       }
       set kept [$delay_cell getMaster]
       if {[get_property $data_pin slack_max] >= $margin} break
+    }
+    if {[pin_hold $data_pin] < $hold_floor} {
+      puts [format "ECO: no skew for %s, even the fastest delay cell leaves hold at %.3f ns" \
+        $register [pin_hold $data_pin]]
+      remove_buffers [$delay_cell getName]
+      continue
     }
     set note ""
     if {$scan_pin ne "" && [pin_hold $scan_pin] < $hold_floor} {
@@ -560,7 +569,11 @@ if {$step eq "global"} {
   # its limit: top_route_6 signed off with a driver at 295.9 fF against 300, and top_route_8
   # with place10315 at 305.9 fF that this extraction had read under the 285 fF kept then (the
   # two extractions read the same rules, not the same wires, about 7% apart on that net).
-  set eco_setup_margin 0.1
+  #
+  # The second round, the last, repairs setup to 0.15 ns: replayed on clean run 3's route, its
+  # repair read +0.129 ns on the resizer's estimates of the rerouted nets and -0.012 ns extracted
+  # on the path from phase_ready into u_phase_out.fill[4]_reg.
+  set eco_setup_margin [expr {[env_or ECO_SIZING 0] == 1 ? 0.15 : 0.1}]
   set eco_hold_target 0.05
   set ::eco_capacitance_limit 0.27
   set_max_capacitance $::eco_capacitance_limit [current_design]
