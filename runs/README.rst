@@ -47,6 +47,16 @@ top_route_10    ftr_top   79c0417  global route  +0.144    0         +0.050     
 top_route_10    ftr_top   79c0417  detailed      +0.016    0         +0.017     n/a       0    376,738
 top_route_10    ftr_top   79c0417  ECO           +0.044    0         +0.075     n/a       0    377,963
 top_route_10    ftr_top   79c0417  ECO 2         +0.021    0         +0.068     n/a       0    379,748
+top_eco_1a      ftr_top   533eedd  ECO           -0.026    -0.034    +0.075     n/a       0    377,963
+top_eco_1a      ftr_top   533eedd  ECO 2         +0.057    0         +0.075     n/a       0    379,429
+top_eco_1b      ftr_top   4d95855  ECO           -0.036    -0.070    +0.071     n/a       0    378,177
+top_eco_1b      ftr_top   4d95855  ECO 2         -0.012    -0.012    +0.068     n/a       0    378,241
+top_eco_1c      ftr_top   cf852ef  ECO 2         +0.107    0         +0.068     n/a       0    378,304
+part_route_6    ftr_part  cf852ef  detailed      +0.188    0         +0.050     0         0    338,591
+top_route_11    ftr_top   cf852ef  global route  +0.144    0         +0.050     0         n/a  376,738
+top_route_11    ftr_top   cf852ef  detailed      +0.016    0         +0.017     n/a       0    376,738
+top_route_11    ftr_top   cf852ef  ECO           -0.036    -0.070    +0.071     n/a       0    378,177
+top_route_11    ftr_top   cf852ef  ECO 2         +0.107    0         +0.068     n/a       0    378,304
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -74,5 +84,10 @@ capacitance fitted to the top's extraction; its ECO rounds met timing but left d
 to 780 fF after a detour of the incremental global route. part_route_5 and top_route_10 are
 the third clean run (clean_3.rst, 210 minutes): the partition signed off again and passed its
 release run, and the top passed every check but electrical, on the trial's figures. The layout
-picture ftr_top_gds.png in img/ is now of top_route_10's GDS with the partitions merged. RTL changes after freeze are in
-rtl_after_freeze.rst.
+picture ftr_top_gds.png in img/ was then of top_route_10's GDS with the partitions merged.
+top_eco_1a, 1b and 1c replay the top's ECO rounds on top_route_10's routed database with the
+scripts of three later commits (top_eco_1.rst); 1c's second round starts from 1b's first.
+part_route_6 and top_route_11 are the fourth clean run (clean_4.rst, 180 minutes): both levels
+gave SIGNOFF PASS, with every own check passing, and their figures equal part_route_5's and
+replays 1b and 1c's. ftr_top_gds.png in img/ is now of top_route_11's GDS with the partitions
+merged. RTL changes after freeze are in rtl_after_freeze.rst.

@@ -33,7 +33,7 @@ top_route_6    9 (the partition's among   3           248.9       the same two b
 Each gate is counted as its two shapes. The partition's flagged gates sit inside the SRAMs,
 30 to 47 um from the address and data pins, whose nets run 230 to 285 um from their drivers
 (bank 1 and bank 3 A_ADDR[5] to A_ADDR[7], bank 2 A_DIN[24]). The SRAM alone passes the deck,
-so the ratio comes from our wire reaching the pin before the driver's side is joined. In T,
+so the ratio comes from the top's wire reaching the pin before the driver's side is joined. In T,
 place10668 is a repair buffer on a net that a partition output drives. The flow had put that
 net's diode beside the cell the net drove before global routing, 28 um from the buffer that the
 global-route repair added later. Two more gates in T, inside the weight SRAMs, read 216.1 and

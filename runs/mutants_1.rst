@@ -66,7 +66,7 @@ last sign-off's gate-level MBIST runs all printed 5,129 cycles.
 Mutant 99 and the coupling run
 ------------------------------
 
-Mutant 99 is now caught. We gave the bench a fault that only the down element r0,w1 of March
+Mutant 99 is now caught. The bench now has a fault that only the down element r0,w1 of March
 C- can find, in one SRAM: an idempotent coupling fault CFid<up;1> whose aggressor is bit 0 of
 word 1 and whose victim is bit 0 of word 0. The partition's configuration names the bench's
 own model of RM_IHPSG13_1P_512x32_c2_bm_bist (tb/models/sram_512x32_fault.sv) as the macro's
@@ -86,7 +86,7 @@ without a failure. A scratch bench of one engine and the model (not committed) s
 access by access: the real engine made 5,120 accesses with one mismatch, after its read of
 word 0 in element 3, and the mutated one made 3,076 accesses and none.
 
-We built the bench by hand with sign-off's Verilator options, on the RTL and on a copy of it
+The bench was built by hand with sign-off's Verilator options, on the RTL and on a copy of it
 with bank 0's ``address == '0`` inverted (outside the repository). The coupling run passed on
 the RTL and failed on the copy. It failed in the same way with the kit's model, so a
 configuration that loses the model line does not pass quietly::

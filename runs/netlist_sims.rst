@@ -1,7 +1,7 @@
 Netlist simulations
 ===================
 
-Three simulations of our own check the gate-level netlists of both levels: a scan shift through
+Three of the project's own simulations check the gate-level netlists of both levels: a scan shift through
 every chain (``make scansim``), a four-state reset run (``make fourstate``) and March C- on all 19
 SRAMs through the TAP (``make mbistsim``). Each takes the routed netlists ``build/ftr_top/final.v``
 and ``build/ftr_part/final.v`` unless ``TOP_NETLIST`` and ``PART_NETLIST`` name others, and
@@ -61,14 +61,14 @@ waits 430 tap_tck cycles in Run-Test/Idle and reads MBIST_STATUS, then again eve
 to ten reads. It passes only if done is 1 and all 19 fail bits are 0, and it names every SRAM
 whose bit is set or unknown. ``--sram-models`` takes another folder of SRAM models.
 
-We use Icarus. A run simulates 59.45 us (about 7,130 clk cycles, the run itself 5,125) in 45 to
+The simulations use Icarus. A run simulates 59.45 us (about 7,130 clk cycles, the run itself 5,125) in 45 to
 60 s after a build of 10 to 12 s, with the kit's four-state cell models. Verilator on one thread
 needed 111 s just to build the top for the scan shift, with two-state cells from the Liberty.
 
 The cell models are simulated from a copy that ``tests/netlist/simulation_inputs.py`` writes
 into the run's folder, with 100 ps on the Q and Q_N outputs of every flop and latch. With the
 kit's zero delays, a flop whose clock arrives through more buffers can take the new value of a
-flop clocked earlier in the same time step. Note that this has not yet shown on our netlists.
+flop clocked earlier in the same time step. Note that this has not yet shown on these netlists.
 With the kit's models as they are, MBIST passed on the partition with its clock tree (and inject
 0x5A5A5 read back exactly), and MBIST and four-state passed on the top with its clock tree.
 

@@ -14,7 +14,7 @@ The run placed 21,047 cells at 51.6% utilization and missed 120 MHz by 1.75 ns::
 Cause
 -----
 
-We split the failing endpoints by startpoint. Almost all of them start at input ports that carry a
+The failing endpoints split by startpoint as follows. Almost all of them start at input ports that carry a
 5.0 ns external budget, so only 3.08 ns remain inside the partition::
 
    seq_pass*      -1.907 g_bank[1].u_sram.wr_data[3]_reg/D

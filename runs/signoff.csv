@@ -20,16 +20,16 @@ ftr_top,bench_iteration_cycles,15664
 ftr_top,bench_workload_cycles,30249
 ftr_top,bench_workload_end_ns,1.00851e+06
 ftr_top,bench_workload_start_ns,756258
-ftr_top,cell_area_um2,395702
+ftr_top,cell_area_um2,389049
 ftr_top,core_area_um2,5.02129e+06
 ftr_top,die_area_um2,5.28191e+06
 ftr_top,excepted_endpoints,1524
 ftr_top,exceptions,20
-ftr_top,hold_slack_ns,0.068454
+ftr_top,hold_slack_ns,0.068419
 ftr_top,max_delays_ns,8.333
 ftr_top,period_ns,8.333
-ftr_top,power_mw,182.095
-ftr_top,setup_slack_ns,0.024068
+ftr_top,power_mw,182.094
+ftr_top,setup_slack_ns,0.108076
 ftr_top,synth_cells,15424
 ftr_top,timed_endpoints,24527
-ftr_top,wire_length_um,2.49442e+06
+ftr_top,wire_length_um,2.42569e+06

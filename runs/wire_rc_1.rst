@@ -2,7 +2,7 @@ Top routing: placement buffers and the routing layers' capacitance
 ==================================================================
 
 Clean run 2's top (top_route_8) met setup after the tree (+0.060 ns) and nearly at global route
-(-0.031 ns), then read -0.598 ns extracted and -0.862 ns after two ECO rounds. We rebuilt the top
+(-0.031 ns), then read -0.598 ns extracted and -0.862 ns after two ECO rounds. The top was rebuilt
 as a trial (top_route_9) from clean run 2's floorplan and part_route_4's views, with the
 scripts of commits cc3ddba and 76c3d5c, to find out where the slack went. The trial ran at four
 to eight threads, so its figures predict a clean run's only roughly.
