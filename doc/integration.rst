@@ -8,13 +8,16 @@ Shack-Hartmann slopes into a 64x64 phase map at 120 MHz. It holds four instances
 hardened partition ``ftr_part`` (P0 to P3), the top logic (T) between P1 and P2, and 19 SRAMs.
 It has one supply pair, VDD and VSS, at 1.2 V (1.08 V at the slow corner, 1.32 V at the fast
 one), and the SRAMs' array supply is tied to VDD inside the block. The ports, the register map
-and the behaviour at the ports are in the interface specification. Unless a figure says
-otherwise, it comes from the routed top of run top_route_6 on the partition of run part_eco_2,
-from their sign-off runs (signoff_3) or from the hand-off views built from them as a test.
-Supply, IR and EM figures come from top_route_8 and part_route_4, the layouts of the project's
-second clean run of ``make signoff``, which carry the north margin described here. The block is
-not signed off yet: in that run the top missed setup by 0.862 ns at the slow corner, one driver
-carried 305.9 fF against 300 fF and DRC found three TopMetal1 spacings in the north margin.
+and the behaviour at the ports are in the interface specification.
+
+The block is signed off: clean run 4 of ``make signoff`` (commit cf852ef) built the top of run
+top_route_11 on the partition of run part_route_6 and gave SIGNOFF PASS at both levels. The clock
+insertion and skew, the clock pins' capacitances and Liberty arcs, the port budgets' remainders,
+power, IR and EM below come from that run and from the hand-off views built on it
+(runs/handoff_check.rst). Pin positions and layers, the scan chains' lengths and the MBIST
+sequence's timing still come from the routed top of run top_route_6 on the partition of run
+part_eco_2, from their sign-off runs (signoff_3) or from the hand-off views built from them as a
+test, and were not read again from top_route_11.
 
 
 Outline
@@ -148,7 +151,8 @@ the partitions take their supply at their own TopMetal1 pins along the north edg
 
 This margin replaced the one of top_route_6 after that run's own EM check failed. The routed
 database of top_route_6, and the hand-off test views made from it, still carry ten narrower
-pin pairs and a Metal5 VSS collector. top_route_8 and its hand-off views carry the five taps.
+pin pairs and a Metal5 VSS collector. top_route_8, top_route_11 and their hand-off views carry the
+five taps.
 
 Budget
 ------
@@ -179,33 +183,34 @@ Clocks
    * - clock
      - pin
      - frequency
-     - insertion at the pin (top_route_6)
+     - insertion at the pin (top_route_11)
    * - clk
-     - north edge, Metal4, x = 1,769.66 to 1,769.86 um, 0.0167 pF at slow
+     - north edge, Metal4, x = 1,769.66 to 1,769.86 um, 0.0156 pF at slow
      - 120 MHz in func and mbist, 25 MHz in shift
-     - mean 5.010 ns at slow over all 11,632 core registers, with 0.632 ns of skew. At fast,
-       2.127 ns and 0.249 ns.
+     - mean 5.055 ns at slow over all 11,632 core registers, with 0.602 ns of skew. At fast,
+       2.148 ns and 0.290 ns.
    * - reg_clk
-     - west edge, Metal3, y = 606.38 to 606.58 um, 0.1333 pF at slow
+     - west edge, Metal3, y = 606.38 to 606.58 um, 0.1108 pF at slow
      - 25 MHz
-     - 0.81 to 1.08 ns at slow
+     - 0.79 to 0.84 ns at slow
    * - tap_tck
-     - west edge, Metal3, y = 692.06 to 692.26 um, 0.1115 pF at slow
+     - west edge, Metal3, y = 692.06 to 692.26 um, 0.1230 pF at slow
      - 10 MHz
-     - 1.04 to 1.39 ns at slow
+     - 1.07 to 1.43 ns at slow
 
 The clk figures come from the project's flat clock check on both levels' netlists and sign-off's
-extraction. The top's own registers see 4.920 to 5.306 ns at slow and the partitions' register
-means lie between 4.888 and 5.059 ns, against a target of 5.1 ns mean and at most 0.8 ns of
-skew. The SRAMs are clocked 0.67 to 0.74 ns ahead of their registers on purpose, and the skew
+extraction in clean run 4. The top's own registers see 4.958 to 5.357 ns at slow and the
+partitions' register means lie between 4.946 and 5.104 ns, against a target of 5.1 ns mean and at
+most 0.8 ns of skew. The SRAMs are clocked 0.57 to 0.77 ns ahead of their registers on purpose,
+and the skew
 counts registers only. The reg_clk and tap_tck ranges and the pin capacitances are the clock-tree
-arcs of the hand-off test Liberty of top_route_6.
+arcs of the hand-off Liberty of top_route_11.
 
 The port budgets below assume that the chip brings clk to the pin early enough for the block's
-mean register arrival (5.010 ns after the pin at slow in top_route_6) to coincide with the clock
+mean register arrival (5.055 ns after the pin at slow in top_route_11) to coincide with the clock
 at the neighbours' port registers. The top Liberty does not show that mean. Its shortest clk
-insertion, 3.24 to 3.37 ns at slow, is the trunk to the partitions' clock pins, not a register,
-because the partitions' own insertion sits inside their arcs. Its longest, 5.26 to 5.47 ns, is
+insertion, 3.34 to 3.48 ns at slow, is the trunk to the partitions' clock pins, not a register,
+because the partitions' own insertion sits inside their arcs. Its longest, 5.31 to 5.50 ns, is
 at the top's own registers. A chip balanced on the shortest would clock the neighbours almost
 2 ns early.
 
@@ -281,12 +286,14 @@ tap_tck, so its 50 ns count from that edge. Every input is driven by sg13g2_buf_
 drives 20 fF. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock, with
 derates of 0.95 and 1.05 on cells and nets, at every corner.
 
-With the clock aligned as above, the hand-off test views of top_route_6 leave more than the
-budgets at slow. slope_valid, the tightest slope input, leaves 4.53 ns outside against 3.3 ns,
-and phase_ready 4.83 ns against 3.75 ns. After phase_valid 6.06 ns are left and after slope_ready
-6.43 ns. At fast, phase_data changes 0.29 ns after the aligned edge at the earliest, which must
-cover the DM block's hold, and phase_ready keeps 0.35 ns of hold margin before the DM block's
-clock-to-output and wire are added.
+With the clock aligned as above, the hand-off views of top_route_11 leave more than the budgets
+at slow. slope_last, the tightest slope input, leaves 4.60 ns outside against 3.3 ns (slope_valid
+4.78 ns), and phase_ready 4.59 ns against 3.75 ns. After phase_last 6.31 ns are left (phase_valid
+6.42 ns) and after slope_ready 6.73 ns. At fast, phase_data changes 0.31 ns after the aligned
+edge at the earliest, which must cover the DM block's hold, and the inputs keep 0.33 ns
+(slope_valid) to 0.58 ns (phase_ready) of hold margin before the neighbour's clock-to-output and
+wire are added. Each remainder is the period less the arc and the mean register arrival (5.055 ns
+at slow, 2.148 ns at fast), less 0.25 ns of setup or 0.05 ns of hold uncertainty.
 
 
 Resets
@@ -370,27 +377,28 @@ IR drop and EM at the peak workload
 ===================================
 
 The peak workload is a frame of random full-scale slopes with two iterations, on the bench's
-workload window. Sign-off's power of top_route_8 on it is 181.88 mW for the whole block and that
-of part_route_4 40.99 mW for one partition, both at the typical corner. The drops below are
+workload window. Sign-off's power of top_route_11 on it is 182.09 mW for the whole block and that
+of part_route_6 40.99 mW for one partition, both at the typical corner. The drops below are
 static, with ideal supplies at each level's supply pins. The EM rule is 35% of the LEF's DC
 current density (half of it for 20 years at 110 C, and no power wire or via above 70% of that).
-The figures come from the sign-off runs of the second clean run (runs/clean_2.rst) and from the
-supply reports of its hand-off views.
+The figures come from the sign-off runs and the project's EM check of clean run 4
+(runs/clean_4.rst).
 
 =========================  ====  =================  ==========  =====  =================================
 level and run              rail  drop at workload   at 1.25x    share  worst EM, of 35% of the LEF limit
 =========================  ====  =================  ==========  =====  =================================
-ftr_top, top_route_8       VDD   6.37 mV, 0.531%    0.664%      1.0%   Metal5 78.2%
-ftr_top, top_route_8       VSS   2.96 mV, 0.247%    0.309%      1.0%   Metal1 35.1%, Metal5 60.6%
-ftr_part, part_route_4     VDD   3.73 mV, 0.311%    0.389%      0.6%   Metal1 37.3%
-ftr_part, part_route_4     VSS   3.59 mV, 0.299%    0.374%      0.6%   Metal1 33.8%
+ftr_top, top_route_11      VDD   6.42 mV, 0.535%    0.669%      1.0%   Metal1 90.4%, Metal5 78.2%
+ftr_top, top_route_11      VSS   3.03 mV, 0.252%    0.315%      1.0%   Metal1 37.4%, Metal5 60.7%
+ftr_part, part_route_6     VDD   3.73 mV, 0.311%    0.389%      0.6%   Metal1 37.3%
+ftr_part, part_route_6     VSS   3.59 mV, 0.299%    0.374%      0.6%   Metal1 33.8%
 =========================  ====  =================  ==========  =====  =================================
 
-From the block's pins to a partition's cells the drops add up to 1.052% on VDD and 0.682% on VSS
+From the block's pins to a partition's cells the drops add up to 1.058% on VDD and 0.689% on VSS
 at 1.25 times the workload's power (the project's IR-share check), against 2%. Every layer and
-via is within the EM rule at both levels. In top_route_6, before the north margin was redrawn,
-the bridges across the slit of the Metal5 VSS collector carried 296% of the Metal5 share
-(runs/top_margin_1.rst).
+via is within the EM rule at both levels. The top's worst VDD Metal1 rail, at (1943.0, 774.9) in
+the weight store's register area, rose from 68.9% in clean run 3 after the ECO upsized 112 of
+those registers. In top_route_6, before the north margin was redrawn, the bridges across the slit
+of the Metal5 VSS collector carried 296% of the Metal5 share (runs/top_margin_1.rst).
 
 
 Estimates
@@ -419,7 +427,7 @@ Hand-off views
 The views are built into a build folder, ``build/handoff`` unless ``HANDOFF`` names another, from
 the finished databases of both levels and from sign-off's runs on them::
 
-   make handoff TOP_RUN=top_route_8 PART_RUN=part_route_4 THREADS=8
+   make handoff TOP_RUN=top_route_11 PART_RUN=part_route_6 THREADS=8
    make handoff-check
 
 TOP_RUN and PART_RUN name the runs that made the databases, for the manifest. Each level's
@@ -458,10 +466,9 @@ level's SPEF on its own netlist. ``make handoff-check`` checks the
 manifest against the files and reads the LEF and the slow and fast Liberty back under a wrapper
 that instantiates ftr_top, as the chip would. The test run of top_route_6 passed it, and it
 failed on copies with a removed, a truncated or an edited Liberty and on an SDC without its
-header line. The views of top_route_8 and part_route_4 were built the same way and read back
-(runs/handoff_check.rst). They are the current views, but the top is not signed off. Its
-Liberty models the ports only, so the setup miss on the crossbar paths inside the block does not
-show in it.
+header line. The views of top_route_8 and part_route_4, and then those of the signed-off
+top_route_11 and part_route_6, were built the same way and read back (runs/handoff_check.rst).
+The views of top_route_11 and part_route_6 are the current ones.
 
 
 Known limitations

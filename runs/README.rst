@@ -88,6 +88,7 @@ picture ftr_top_gds.png in img/ was then of top_route_10's GDS with the partitio
 top_eco_1a, 1b and 1c replay the top's ECO rounds on top_route_10's routed database with the
 scripts of three later commits (top_eco_1.rst); 1c's second round starts from 1b's first.
 part_route_6 and top_route_11 are the fourth clean run (clean_4.rst, 180 minutes): both levels
-gave SIGNOFF PASS, with every own check passing, and their figures equal part_route_5's and
+gave SIGNOFF PASS, with every own check passing, and passed their release runs (release 1.0);
+their figures equal part_route_5's and
 replays 1b and 1c's. ftr_top_gds.png in img/ is now of top_route_11's GDS with the partitions
 merged. RTL changes after freeze are in rtl_after_freeze.rst.

@@ -95,14 +95,19 @@ floorplan (own)            PASS      both levels
 sizing rule (own)          PASS      18,050 cells with one multiplier, 29,852 with two
 =========================  ========  ===========================================================
 
-``signoff run signoff/ftr_top.toml --release`` ran afterwards in the same clone with its own
-output folder; its verdict is in the README's status.
+``signoff run signoff/ftr_top.toml --release`` then ran in the same clone with its own output
+folder and gave SIGNOFF PASS with 30 checks passing, the record among them (its DRC took 1,197 s).
+Lock had nothing to compare in either release run, for the same reason as above; ``signoff lock``
+in the project's checkout gives LOCK PASS. ``make handoff TOP_RUN=top_route_11
+PART_RUN=part_route_6`` built every hand-off view from the clone's databases in 4 min 9 s, and
+``make handoff-check`` passed (runs/handoff_check.rst). Commit cf852ef is release 1.0.
 
 What this run settles, and what it leaves
 -----------------------------------------
 
 Settled by this run: both levels' SIGNOFF PASS from one ``make signoff`` in a clean checkout,
-with every own check, the stricter antenna deck and the netlist simulations passing. The top's
+with every own check, the stricter antenna deck and the netlist simulations passing, and both
+levels' release runs. The top's
 electrical miss of clean run 3 is gone, setup at the top went from +0.024 to +0.108 ns and hold
 stayed at +0.068 ns.
 

@@ -186,3 +186,32 @@ five VDD and five VSS pins. The supply reports give VDD 6.37 mV (0.531%) and VSS
 the slow and fast Liberty back under the wrapper with no error. phase_valid's clock-to-output
 arc reads 7.00 to 7.24 ns from clk at the pin at slow and 2.91 ns at fast; the wrapper's clock
 has no insertion of its own, so these include the block's whole clock tree.
+
+
+On top_route_11 and part_route_6
+--------------------------------
+
+After the fourth clean run (clean_4.rst), the same targets ran in its clone on the signed-off
+top_route_11 and part_route_6, with ``-o`` on both levels' finished databases, GDS and views::
+
+   make handoff TOP_RUN=top_route_11 PART_RUN=part_route_6 THREADS=4 -o build/ftr_top/final.odb ...
+   make handoff-check
+
+Every view was built in 4 min 9 s, beside the top's release run. The manifest gives the commit
+as ``cf852ef...-dirty``, because sign-off's ``--record`` had rewritten runs/signoff.csv in that
+clone (with the figures that the next commit carries), and records both levels' sign-off
+verdicts as PASS, each on the database that the hand-off read (equal sha256). The supply reports
+give VDD 6.42 mV (0.535%) and VSS 3.03 mV (0.252%) at the top, 8.03 mV and 3.79 mV at 1.25 times
+the workload's power, and every layer within the EM rule. ``make handoff-check`` verified the
+manifest and read the LEF and the slow and fast Liberty back under the wrapper, and exited 0.
+The pin positions and layers in doc/integration.rst were not read again from these views.
+
+The check's reports read, at slow and fast: clk 0.0156 and 0.0152 pF, reg_clk 0.1108 and
+0.0929 pF, tap_tck 0.1230 and 0.1025 pF; clk's min_clock_tree_path 3.340 to 3.479 ns and
+1.421 to 1.455 ns, its max_clock_tree_path 5.309 to 5.501 ns and 2.279 to 2.340 ns; the
+largest setup arcs slope_valid -1.750, slope_last -1.574, slope_data -3.335 and phase_ready
+-1.563 ns at slow; the largest hold arcs at fast slope_valid 1.764, slope_data 1.699, slope_last
+1.612 and phase_ready 1.521 ns; clock to output at slow up to 6.408 (slope_ready), 6.716
+(phase_valid), 6.829 (phase_last) and 6.616 ns (phase_data), and at fast from 2.508 ns
+(phase_data). With the flat check's means of clean run 4 (5.055 ns at slow, 2.148 ns at fast),
+doc/integration.rst derives the port-budget remainders from these arcs.

@@ -23,8 +23,11 @@ floorplan, sizing) passed in the same run. `signoff/pending` is empty. The figur
 come from that run unless a row says otherwise; the records and this README were written at a
 later commit, which changes only records and documents.
 
-Release 1.0 has not been made. In clean run 4's clone the partition's release run (`signoff run
---release`) gave SIGNOFF PASS; the top's release run had not finished when this was written.
+**Release 1.0 is commit cf852ef** (tag release-1.0). Clean run 4 is its `make signoff` from a
+clean checkout, and `signoff run --release` in that run's clone gave SIGNOFF PASS at both levels
+(30 checks each, the record among them). The lock check had nothing to compare in the clone's
+location; `signoff lock` in the project's checkout gives LOCK PASS. The hand-off views were built
+from the same clone's databases (runs/handoff_check.rst).
 
 RTL freeze is declared at the RTL of commit fd1c45b; the changes since are listed in
 runs/rtl_after_freeze.rst. The outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um
@@ -71,8 +74,8 @@ Closed:
 - the sizing rule (MULTIPLIERS stays 1) and the six cases of the second design review;
 - the north margin's supply taps and collectors, redrawn with five taps for supply EM
   (runs/top_margin_1.rst);
-- the hand-off views (`make handoff`) and the integration notes (doc/integration.rst), built and
-  read back on clean run 2's databases (runs/handoff_check.rst) and not rebuilt on clean run 4's;
+- the hand-off views (`make handoff`), built on clean run 4's signed-off databases in that run's
+  clone and read back by `make handoff-check` (runs/handoff_check.rst);
 - sign-off of both levels from one `make signoff` in a clean checkout (clean run 4), with the
   own checks, the stricter antenna deck and the netlist simulations.
 
@@ -83,9 +86,9 @@ both levels in clean run 4. Coverage is 98.8% of lines and 96.0% of branches at 
 
 Open:
 
-- Release 1.0 (see Status).
-- The hand-off views and doc/integration.rst still describe clean run 2's layouts (top_route_6
-  and top_route_8 for the figures); they have to be rebuilt on part_route_6 and top_route_11.
+- doc/integration.rst takes its clock, port-budget, power, IR and EM figures from clean run 4 and
+  its hand-off views, but its pin positions and layers, scan-chain lengths and MBIST timing are
+  still those of top_route_6; they have not been read again from top_route_11.
 
 Known weaknesses:
 
