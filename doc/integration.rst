@@ -10,14 +10,14 @@ It has one supply pair, VDD and VSS, at 1.2 V (1.08 V at the slow corner, 1.32 V
 one), and the SRAMs' array supply is tied to VDD inside the block. The ports, the register map
 and the behaviour at the ports are in the interface specification.
 
-The block is signed off: clean run 4 of ``make signoff`` (commit cf852ef) built the top of run
-top_route_11 on the partition of run part_route_6 and gave SIGNOFF PASS at both levels. The clock
-insertion and skew, the clock pins' capacitances and Liberty arcs, the port budgets' remainders,
-power, IR and EM below come from that run and from the hand-off views built on it
-(runs/handoff_check.rst). Pin positions and layers, the scan chains' lengths and the MBIST
-sequence's timing still come from the routed top of run top_route_6 on the partition of run
-part_eco_2, from their sign-off runs (signoff_3) or from the hand-off views built from them as a
-test, and were not read again from top_route_11.
+The block is signed off: clean run 4 of ``make signoff`` (commit cf852ef, release 1.0) built the
+top of run top_route_11 on the partition of run part_route_6 and gave SIGNOFF PASS at both levels.
+The clock insertion and skew, the clock pins' capacitances and Liberty arcs, the port budgets'
+remainders, the scan chains, the MBIST sequence's timing, power, IR and EM below come from that
+run and from the hand-off views built on it (runs/handoff_check.rst). The pin positions were
+measured in the routed top of run top_route_6 and compared with top_route_11's LEF, where all 164
+signal pins are the same. Where a figure names top_route_6 or part_eco_2, it comes from that
+earlier layout, its sign-off run (signoff_3) or the hand-off views built from it as a test.
 
 
 Outline
@@ -37,7 +37,8 @@ north margin                y = 1,092.42 to 1,149.12 um (15 rows, 56.70 um)
 ==========================  ==============================================
 
 The regions run from the south edge to the top of the core. The partitions' positions below
-were read from the routed database of top_route_6.
+were read from the routed database of top_route_6, and the floorplan check of clean run 4 reads
+the same origins and orientations in top_route_11.
 
 ==============  =======================  ===========  ==========================================
 region          x (um)                   orientation  contents
@@ -69,7 +70,8 @@ pins over the P1/T channel (x = 1,752.00 to 1,787.04 um), the south pins at the 
 Metal2 and Metal4 on the north and south edges and Metal3 and Metal5 on the west edge. In
 top_route_6 every pin landed on Metal2 or Metal3, apart from clk, which the floorplan places on
 Metal4 in the middle of the P1/T channel. The table gives the pin centres along the edge as
-measured in the routed database of top_route_6. The bits of a bus are not in order along the
+measured in the routed database of top_route_6; every one of the 164 signal pins has the same
+layer and rectangle in the hand-off LEF of top_route_11. The bits of a bus are not in order along the
 edge, so each bit's position is taken from the LEF.
 
 =====  =====================================  ======  ============================  ===================================
@@ -122,8 +124,8 @@ The VDD pins take y = 1,135.12 to 1,149.12 um and the VSS pins y = 1,137.12 to 1
 The chip's TopMetal2 rails must cross the north edge over these pins and drop TopVia2 arrays over
 each pin's whole width, so a VDD rail is at least 28 um wide and a VSS rail at least 140 um. The
 sign-off IR analysis feeds each pin over its whole shape. A narrower rail or via array therefore
-adds drop that the block's figures do not include. At the workload power of top_route_6
-(182.0 mW, 152 mA a net) each pin carries about 30 mA if the five pins of a net share the
+adds drop that the block's figures do not include. At the workload power of top_route_11
+(182.1 mW, 152 mA a net) each pin carries about 30 mA if the five pins of a net share the
 current evenly (hand estimate).
 
 Collectors
@@ -360,15 +362,17 @@ the fail bits is SRAM i (the interface specification, TAP). A run is started and
    them and then clears hold.
 
 On an idle block a run keeps slope_ready low for 5,129 clk cycles (42.7 us), provided the host
-clears CONTROL.hold before the run ends. The netlist simulation of top_route_6 with part_eco_2
-passed this sequence and read done = 1, with no fail bit, 465 tap_tck cycles after the start.
+clears CONTROL.hold before the run ends. The netlist simulation of top_route_11 with
+part_route_6 (clean run 4) passed this sequence and read done = 1, with no fail bit, 465 tap_tck
+cycles after the start, as that of top_route_6 had.
 
 Scan
 ----
 
 The block has eight scan chains from scan_in[k] to scan_out[k]. Chain k enters chain k mod 2 of
-partition k div 2 straight from its pin and then runs through top flops. In top_route_6 with
-part_eco_2 the chains hold 1,461 to 1,466 flops. They shift at 25 MHz in mode shift. The TAP and
+partition k div 2 straight from its pin and then runs through top flops. In top_route_11 with
+part_route_6 the chains hold 1,461 to 1,466 flops (chain 7 passes from reg_clk's flops to clk's
+through two lockup latches), as in top_route_6. They shift at 25 MHz in mode shift. The TAP and
 every flop on tap_tck stay out of the chains, so the TAP stays usable while the core shifts. Each
 chain ends on a flop with a reset, so scan_out is known in functional operation.
 
