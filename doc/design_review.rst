@@ -224,3 +224,73 @@ routed netlists (runs/netlist_sims.rst).
        and mask accesses while it is pending or running, and setting the hold bit.
      - Bench mbist run, with a start request during a frame, slope_ready checked low after
        the run until hold is cleared, and a core reset during a run.
+
+
+Review of the overrun change
+============================
+
+Before release 1.1's functional ECO was written, the changed specification of the overrun case
+(word 4095 without slope_last) was reviewed against the requirements and worked through cycle
+by cycle: a core reset, a CONTROL.hold write, an MBIST request and a weight or mask access in
+each cycle around word 4095 and around the slope_last that ends the skip, and slope_last on
+word 4095 with and without hold. E1 is its serious finding and E2 to E6 its minor ones. The
+timings were measured on a throwaway skip patch of the released RTL, and each fix below is in
+the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The MBIST start from an overrun had no bound: "the same bound as from idle" named none,
+       a request already pending at word 4095 keeps slope_ready low for 5,137 cycles rather
+       than the 5,129 of an idle start, and "the run starts after the last phase word" has no
+       phase word to wait for after a drop.
+     - serious
+     - A request reaches the core and lowers slope_ready within 16 clk cycles of Update-DR
+       when the block is idle or skipping; a request pending at word 4095 or in the 9 cycles
+       after it keeps slope_ready low for exactly 5,137 cycles; the MBIST row names the drop.
+     - Bench overrun run: check_mbist_pending_at_overrun (exactly 5,137 cycles), the 16-cycle
+       bound in check_mbist_in_skip, and MBIST requests swept around word 4095 and the closing
+       slope_last (sweep_requests).
+   * - E2
+     - STATUS.busy and the weight and mask refusal fall in the second cycle after word 4095,
+       not the first, and "idle" meant two things.
+     - minor
+     - The interface gives the second cycle, as after an early slope_last, and the refusal
+       window names the drop.
+     - Partly. sweep_requests offers weight writes around word 4095 and checks that no word
+       is lost and the outcome is one of the two documented ones, but the bench can't see the
+       core's decision cycle, so the second-cycle boundary itself is not checked. A probe
+       over every offset (not kept as a check) refused the write up to 6 cycles before and
+       performed it from 5 cycles before, as the two-edge synchronizer predicts.
+   * - E3
+     - Whether the slope_last that ends the skip sets STATUS.dropped again was open.
+     - minor
+     - STATUS.dropped is set once, at word 4095.
+     - Bench overrun run, check_dropped_cleared_in_skip.
+   * - E4
+     - A CONTROL.hold write during the skip can still let one word through, as in IDLE.
+     - minor
+     - The order is free, as in IDLE; at most one word passes after the write takes effect.
+     - Bench overrun run, check_hold_in_skip and the hold requests of sweep_requests around
+       the closing slope_last.
+   * - E5
+     - "A few cycles" of slope_ready low while a register request is served had no number.
+     - minor
+     - 3 cycles for a register write or read, 6 for a weight or mask read, from 2 cycles after
+       the request reaches the core.
+     - Bench overrun run, check_access_in_skip (one low run of exactly 3 or 6 cycles for each
+       access, its start bounded by the synchronizer and the acknowledge).
+   * - E6
+     - The note on release 1.0 was inaccurate: STATUS.busy already fell in 1.0, and 1.1 adds
+       the 9 cycles of slope_ready low after word 4095.
+     - minor
+     - The note says what 1.0 held off and what 1.1 adds.
+     - None beyond E1 and E2: a correction of the document.
+

@@ -60,11 +60,15 @@ Slope stream
 
 Words come in raster order, y outer and x inner, so word n is point (y, x) = (n div 64,
 n mod 64). The block accepts at most one word a cycle. slope_ready is high only while the
-block is idle or loading a frame. It is low in reset, after a frame's last word until its
-readout has ended, while CONTROL.hold is 1 and no frame is in progress, and while an MBIST run
-is pending or running. It is also low for a few cycles while the block is idle and serves a
-register request, so that a frame cannot start between the decision to perform or refuse a
-weight or mask access and the access itself.
+block is idle, loading a frame or skipping the rest of an overrun burst (below). It is low in
+reset, after a frame's last word until its readout has ended, and, while no frame is in
+progress, while CONTROL.hold is 1 or an MBIST run is pending or running. A frame being loaded is
+never stalled. It is also low for a few
+cycles while the block is idle or skipping and serves a register request, so that a frame
+cannot start between the decision to perform or refuse a weight or mask access and the access
+itself: for 3 cycles for a register write or read, or 6 for a weight or mask read, from 2
+cycles after the request reaches the core. These idle rules hold alike while the block is idle
+and while it skips.
 
 A frame is good only if slope_last comes with its word 4095. Then the block runs
 CONTROL.iterations iterations and sends the phase map. Otherwise it discards the frame
@@ -73,8 +77,31 @@ CONTROL.iterations iterations and sends the phase map. Otherwise it discards the
 - If slope_last comes with word k < 4095, words 0 to k are discarded and the next word is
   point 0 of a new frame. slope_ready stays low for about 1,030 cycles after word k while the
   block clears the partial frame.
-- If word 4095 comes without slope_last, the frame is discarded, and so is every further word
-  up to and including the next word with slope_last. The word after it is point 0.
+- If word 4095 comes without slope_last (an overrun), the frame ends as dropped at word 4095.
+  STATUS.dropped is set, once. STATUS.busy is 0, and weight and mask accesses are performed,
+  from the second cycle after the one in which word 4095 is transferred, as after an early
+  slope_last. slope_ready is low for the 9 cycles after word 4095 while the partitions finish
+  the load pass. From then on the block skips: every word up to and including the next one
+  with slope_last is accepted and dropped, and slope_ready follows the idle rules above (low
+  while CONTROL.hold is 1, while an MBIST run is pending or running, and while a register
+  request is served). A skipped word starts no frame, reads no mask and does not advance the
+  point count, and the word with slope_last that ends the skip does not set STATUS.dropped
+  again. The word after it is point 0 of a new frame, and it may come in the next cycle.
+- While the block skips, an MBIST run may start and weight and mask accesses are performed,
+  as in idle. If an MBIST request is pending when word 4095 is transferred, or arrives in the
+  9 cycles after it, the run begins when the load pass has finished, and slope_ready stays
+  low from the cycle after word 4095 for exactly 5,137 cycles (9 + 5,128), provided the host
+  clears CONTROL.hold before the end. After the run or the hold, the skip goes on until
+  slope_last. A core reset ends the skip as it ends a burst: the first word after the reset
+  is point 0.
+
+Release 1.0 differed in one respect. After an overrun the sequencer stayed in its load state
+and slope_ready stayed high, whatever CONTROL.hold or a pending MBIST run said, until the next
+word with slope_last. STATUS.busy was already 0. A centroider that stopped in the middle of an
+overrun burst therefore held off a hold and MBIST without bound. Release 1.1 ends the frame at
+word 4095, with slope_ready low for the 9 cycles that follow, and skips the rest of the burst
+under the idle rules. It was made as a functional ECO on the released top (run record "Top
+functional ECO 1").
 
 For example, if rst_n is pulsed after word 999 and the centroider then resumes with its word
 1000, the block takes that word as point 0, sees slope_last at its count 3095, drops those
@@ -202,8 +229,8 @@ point 16j + b and 1 inside the pupil. Bits [31:16] read 0 and ignore writes. For
 point (5, 20) is raster point 340, which is bit 4 of MASK(21) at 0x2015.
 
 A weight or mask access, read or write, is refused while a frame is in progress (from the
-cycle in which its first slope word is accepted to the end of its last iteration) and while an
-MBIST run is pending or running. A refused access is acknowledged at once, changes nothing
+cycle in which its first slope word is accepted to the end of its last iteration, or until the
+frame is dropped) and while an MBIST run is pending or running. A refused access is acknowledged at once, changes nothing
 (not even the staging register), returns 0 and sets STATUS.refused. The host repeats it later.
 An access performed before the frame's first slope word is accepted is used by that frame.
 All other registers are served at any time. The readout is open to weight and mask accesses.
@@ -241,9 +268,11 @@ An inject bit makes its SRAM's engine write one word inverted, so that SRAM must
 
 An MBIST request waits until no frame is in progress. From the request on, no new frame
 starts, weight and mask accesses are refused, and STATUS.mbist_running is 1. The run sets
-CONTROL.hold when it begins and runs March C- on all 19 SRAMs at once. From an idle start it
-keeps slope_ready low for exactly 5,129 clk cycles (about 430 tap_tck cycles), provided the
-host clears CONTROL.hold before the end. At the end, done is 1 and fail bit i is 1 if SRAM i
+CONTROL.hold when it begins and runs March C- on all 19 SRAMs at once. When the block is idle
+or skipping and serves no register request, a request reaches the core and lowers slope_ready
+within 16 clk cycles of the rising tap_tck edge that leaves Update-DR, and the run begins in
+the following cycle. From an idle start it keeps slope_ready low for exactly 5,129 clk cycles
+(about 430 tap_tck cycles), provided the host clears CONTROL.hold before the end. At the end, done is 1 and fail bit i is 1 if SRAM i
 failed. done stays 1 until the next run starts. The fail bits are meaningful only while
 done is 1. A request while a run is pending or running is ignored. March C- leaves every
 weight and the mask at zero, so the host reloads them and then clears CONTROL.hold.
@@ -333,8 +362,23 @@ Where requests meet
    * - Short slope burst (slope_last before word 4095)
      - The words are discarded, STATUS.dropped is set and the next word is point 0.
    * - Long slope burst (no slope_last with word 4095)
-     - The frame and every word up to the next slope_last are discarded, STATUS.dropped is
-       set and the word after that slope_last is point 0.
+     - The frame ends as dropped at word 4095 and STATUS.dropped is set. The block then skips
+       every word up to and including the next one with slope_last; the word after it is
+       point 0.
+   * - CONTROL.hold written 1 while the block skips
+     - The order is free, as in IDLE. A skipped word offered in the cycle the write takes
+       effect may still be accepted, and if it carries slope_last the skip ends and the next
+       word waits as point 0 until hold is cleared. Later words wait at the sender, and the
+       skip goes on until slope_last once hold is cleared.
+   * - MBIST requested while the block skips
+     - The run starts within the same bound as from idle and sets CONTROL.hold. After it
+       (and once the host clears hold), the skip goes on until slope_last.
+   * - Weight or mask access while the block skips
+     - Performed, as in idle, with slope_ready held low while it is served.
+   * - Core reset while the block skips
+     - The skip ends. The first word after the reset is point 0.
+   * - slope_last with word 4095 while CONTROL.hold is 1
+     - A good frame: hold takes effect when it ends.
    * - Early slope burst (offered before the readout has ended)
      - slope_ready is low, so the words wait at the sender and none is lost.
    * - Slope burst that stops part way
@@ -342,8 +386,9 @@ Where requests meet
        other registers are served, and an MBIST request waits. The rest of the burst or a
        core reset ends it.
    * - MBIST requested during a frame
-     - The run starts after the frame's last phase word. From the request on, no new frame
-       starts and weight and mask accesses are refused.
+     - The run starts after the frame's last phase word, or after the frame is dropped (9
+       cycles after word 4095 for an overrun, after the zero fill for an early slope_last).
+       From the request on, no new frame starts and weight and mask accesses are refused.
    * - MBIST requested in the cycle that a first slope word is accepted
      - The frame runs first and the MBIST run follows it.
    * - MBIST_START while a run is pending or running

@@ -579,8 +579,9 @@ Frame control
 
 A frame runs IDLE, LOAD, iterations 1 to N and READOUT, and returns to IDLE. The sequencer
 samples CONTROL.iterations when the first slope word of a frame is accepted. slope_ready is
-high only in IDLE and LOAD, and not while the core is in reset, while CONTROL.hold is 1 in
-IDLE, or while an MBIST run is pending or running. The rules below settle the cases found by
+high only in IDLE, LOAD and SKIP (the rest of an overrun burst, below), and not while the core
+is in reset, while CONTROL.hold is 1 in IDLE or SKIP, or while an MBIST run is pending or
+running. The rules below settle the cases found by
 the second review of the plan. The interface specification gives the outcome at the ports
 for each of them.
 
@@ -588,10 +589,17 @@ Framing by slope_last
    slope_last marks the frame boundary. A frame is good only if slope_last comes with its
    word 4095. An earlier slope_last discards the words so far, and the next word is point 0.
    The partitions' LOAD passes are then completed with zero words, which takes about 1,030
-   cycles with slope_ready low. A word 4095 without slope_last discards the frame, and every
-   further word is accepted and dropped up to and including the next one with slope_last.
-   Both set STATUS.dropped. A core reset in mid-burst therefore costs the interrupted frame
-   and the next partial one, and the input is aligned again at the next slope_last.
+   cycles with slope_ready low. A word 4095 without slope_last (an overrun) ends the frame as
+   dropped at that word: the partitions' LOAD passes complete in the 9 cycles that follow,
+   with slope_ready low. The slope input then skips (SKIP): every further word is accepted
+   and dropped up to and including the next one with slope_last. SKIP is not a frame. Its
+   slope_ready follows the rules of IDLE, so CONTROL.hold, a pending MBIST run and a register
+   request hold the skipped words at the sender, an MBIST run may start, and weight and mask
+   accesses are performed. Both kinds of drop set STATUS.dropped once, and the slope_last
+   that ends SKIP does not set it again. A core reset in mid-burst
+   or in SKIP therefore costs the interrupted frame and the next partial one, and the input
+   is aligned again at the next slope_last. The interface specification says how release 1.0
+   differed.
 
 Refused accesses
    A weight or mask access (read or write) during a frame, or while MBIST is pending or

@@ -57,6 +57,8 @@ top_route_11    ftr_top   cf852ef  global route  +0.144    0         +0.050     
 top_route_11    ftr_top   cf852ef  detailed      +0.016    0         +0.017     n/a       0    376,738
 top_route_11    ftr_top   cf852ef  ECO           -0.036    -0.070    +0.071     n/a       0    378,177
 top_route_11    ftr_top   cf852ef  ECO 2         +0.107    0         +0.068     n/a       0    378,304
+top_eco_func_1  ftr_top   dev      functional    -0.732    -1.230    +0.069     n/a       0    378,404
+top_eco_func_1  ftr_top   dev      functional    +0.107    0         +0.065     n/a       0    378,409
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -92,3 +94,7 @@ gave SIGNOFF PASS, with every own check passing, and passed their release runs (
 their figures equal part_route_5's and
 replays 1b and 1c's. ftr_top_gds.png in img/ is now of top_route_11's GDS with the partitions
 merged. RTL changes after freeze are in rtl_after_freeze.rst.
+
+top_eco_func_1 is release 1.1's functional ECO on clean run 4's top (top_eco_func_1.rst), in
+the checkout before its commit ("dev"): its second attempt, without repair of the new logic,
+and its last, which sign-off passed but for the record row.

@@ -40,3 +40,14 @@ Change: ftr_top drives partition p's scan_in[1:0] from scan_in[2p+1:2p]. The flo
 top chain k at the scan_out of chain k mod 2 of partition k div 2 and runs it through the top's
 flops to scan_out[k], ending on a flop that has a reset and known data after it. With scan_en
 low the partitions ignore scan_in, so function is unchanged.
+
+Overrun skip (release 1.1)
+--------------------------
+
+Reason: the README's weakness that an overrun slope burst kept slope_ready high under
+CONTROL.hold and a pending MBIST run until its next slope_last.
+
+Change: not in rtl/, which stays release 1.0's. eco/rtl.patch changes ftr_slope_in, and the
+functional ECO applies it to a copy and to the released top's routed database
+(top_eco_func_1.rst). The interface specification gives the new behaviour and says how
+release 1.0 differed.

@@ -1,9 +1,13 @@
 # Hand-off views for chip integration, built into HANDOFF from the finished databases and
 # sign-off's runs on them; nothing of them is committed. TOP_RUN and PART_RUN name the runs
 # that made the databases (e.g. TOP_RUN=top_route_6 PART_RUN=part_eco_2), for the manifest.
-# Finished databases are taken as they are with make -o, e.g. -o $(TOP)/final.odb.
+# Finished databases are taken as they are with make -o, e.g. -o $(HANDOFF_TOP_DIR)/final.odb.
 HANDOFF ?= build/handoff
 SIGNOFF_DIR ?= build/signoff
+# The top's database and its sign-off run; release 1.1 takes the functional ECO's
+# (HANDOFF_TOP_DIR=build/ftr_top_eco HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco)
+HANDOFF_TOP_DIR ?= $(TOP)
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/ftr_top
 HANDOFF_TOP := $(HANDOFF)/ftr_top
 HANDOFF_PART := $(HANDOFF)/ftr_part
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -13,7 +17,7 @@ HANDOFF_MODES := func shift mbist
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(and $(TOP_RUN),$(PART_RUN)),)
-$(error TOP_RUN and PART_RUN name the runs that made $(TOP)/final.odb and $(PART)/final.odb)
+$(error TOP_RUN and PART_RUN name the runs that made $(HANDOFF_TOP_DIR)/final.odb and $(PART)/final.odb)
 endif
 endif
 
@@ -27,46 +31,46 @@ HANDOFF_PART_FILES := $(HANDOFF_PART)/ftr_part.gds $(HANDOFF_PART)/ftr_part.lef 
 HANDOFF_PART_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(PART)/views/ftr_part_$(c).lib)
 HANDOFF_TCL := flow/handoff/setup.tcl $(wildcard flow/lib/*.tcl)
 # Environment of the OpenROAD sessions on the top
-handoff_session = TOP_DB=$(TOP)/final.odb PART_VIEWS=$(PART)/views SDC=$(TOP_SDC) TOP_RUN=$(TOP_RUN) \
-  TOP_SPEF=$(SIGNOFF_DIR)/ftr_top/parasitics/CORNER.spef OUT=$@
+handoff_session = TOP_DB=$(HANDOFF_TOP_DIR)/final.odb PART_VIEWS=$(PART)/views SDC=$(TOP_SDC) TOP_RUN=$(TOP_RUN) \
+  TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/CORNER.spef OUT=$@
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_TOP_FILES) $(HANDOFF_PART_FILES)
 	$(PYTHON_EXE) flow/handoff/manifest.py --out $(HANDOFF)/MANIFEST.txt \
-	  --level ftr_top:$(TOP_RUN):$(TOP)/final.odb --level ftr_part:$(PART_RUN):$(PART)/final.odb \
+	  --level ftr_top:$(TOP_RUN):$(HANDOFF_TOP_DIR)/final.odb --level ftr_part:$(PART_RUN):$(PART)/final.odb \
 	  --record $(HANDOFF_LOGS)/ftr_top_signoff.txt --record $(HANDOFF_LOGS)/ftr_part_signoff.txt \
 	  $(HANDOFF_TOP_FILES) $(HANDOFF_PART_FILES)
 
 # Sign-off's run of each level must have read the same database, or its extraction and IR
 # files belong to another layout
-$(HANDOFF_LOGS)/ftr_top_signoff.txt: $(TOP)/final.odb flow/handoff/signoff_match.py $(wildcard $(SIGNOFF_DIR)/ftr_top/report.json)
+$(HANDOFF_LOGS)/ftr_top_signoff.txt: $(HANDOFF_TOP_DIR)/final.odb flow/handoff/signoff_match.py $(wildcard $(HANDOFF_TOP_SIGNOFF)/report.json)
 	mkdir -p $(@D)
-	$(PYTHON_EXE) flow/handoff/signoff_match.py --level ftr_top --database $(TOP)/final.odb \
-	  --signoff $(SIGNOFF_DIR)/ftr_top --out $@
+	$(PYTHON_EXE) flow/handoff/signoff_match.py --level ftr_top --database $(HANDOFF_TOP_DIR)/final.odb \
+	  --signoff $(HANDOFF_TOP_SIGNOFF) --out $@
 $(HANDOFF_LOGS)/ftr_part_signoff.txt: $(PART)/final.odb flow/handoff/signoff_match.py $(wildcard $(SIGNOFF_DIR)/ftr_part/report.json)
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/handoff/signoff_match.py --level ftr_part --database $(PART)/final.odb \
 	  --signoff $(SIGNOFF_DIR)/ftr_part --out $@
 
 # Top: GDS with the partitions merged, netlist, abstract
-$(HANDOFF_TOP)/ftr_top.gds: $(TOP)/final.gds
+$(HANDOFF_TOP)/ftr_top.gds: $(HANDOFF_TOP_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_TOP)/ftr_top.v: $(TOP)/final.odb
+$(HANDOFF_TOP)/ftr_top.v: $(HANDOFF_TOP_DIR)/final.odb
 	mkdir -p $(@D)
-	cp $(TOP)/final.v $@
-$(HANDOFF_TOP)/ftr_top.lef: $(TOP)/final.odb flow/handoff/abstract.tcl $(HANDOFF_TCL)
+	cp $(HANDOFF_TOP_DIR)/final.v $@
+$(HANDOFF_TOP)/ftr_top.lef: $(HANDOFF_TOP_DIR)/final.odb flow/handoff/abstract.tcl $(HANDOFF_TCL)
 	mkdir -p $(HANDOFF_LOGS)
 	$(handoff_session) $(OPENROAD) -log $(HANDOFF_LOGS)/ftr_top_lef.log flow/handoff/abstract.tcl
 
 # Liberty of the top in the functional mode, one corner a session
-$(HANDOFF_TOP)/ftr_top_%.lib: $(TOP)/final.odb $(PART)/views/ftr_part_%.lib $(HANDOFF_LOGS)/ftr_top_signoff.txt \
+$(HANDOFF_TOP)/ftr_top_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(PART)/views/ftr_part_%.lib $(HANDOFF_LOGS)/ftr_top_signoff.txt \
                               $(TOP_SDC) flow/handoff/liberty.tcl $(HANDOFF_TCL)
 	mkdir -p $(HANDOFF_LOGS)
 	$(handoff_session) CORNER=$* SIGNOFF_MODE=func $(OPENROAD) -log $(HANDOFF_LOGS)/ftr_top_$*_lib.log flow/handoff/liberty.tcl
 
 # Constraints of each mode
-$(HANDOFF_TOP)/ftr_top_%.sdc: $(TOP)/final.odb $(HANDOFF_PART_LIBS) $(HANDOFF_LOGS)/ftr_top_signoff.txt \
+$(HANDOFF_TOP)/ftr_top_%.sdc: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_PART_LIBS) $(HANDOFF_LOGS)/ftr_top_signoff.txt \
                               $(TOP_SDC) flow/handoff/sdc.tcl $(HANDOFF_TCL)
 	mkdir -p $(HANDOFF_LOGS)
 	$(handoff_session) SIGNOFF_MODE=$* $(OPENROAD) -log $(HANDOFF_LOGS)/ftr_top_$*_sdc.log flow/handoff/sdc.tcl
@@ -90,7 +94,7 @@ $(HANDOFF_PART)/ftr_part_%.lib: $(PART)/views/ftr_part_%.lib
 # only a missing table stops the report.
 $(HANDOFF_TOP)/ftr_top_%.spef: $(HANDOFF_LOGS)/ftr_top_signoff.txt
 	mkdir -p $(@D)
-	cp $(SIGNOFF_DIR)/ftr_top/parasitics/$*.spef $@
+	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$*.spef $@
 $(HANDOFF_PART)/ftr_part_%.spef: $(HANDOFF_LOGS)/ftr_part_signoff.txt
 	mkdir -p $(@D)
 	cp $(SIGNOFF_DIR)/ftr_part/parasitics/$*.spef $@
@@ -98,15 +102,15 @@ $(HANDOFF_PART)/ftr_part_%.spef: $(HANDOFF_LOGS)/ftr_part_signoff.txt
 handoff_em = rm -f $@ && openroad -python -no_splash -exit checks/em.py --report $@ $(1):$(SIGNOFF_DIR)/$(1)/ir:$(2) \
   < /dev/null > $(HANDOFF_LOGS)/$(1)_em.log 2>&1 || test -s $@ || (tail -5 $(HANDOFF_LOGS)/$(1)_em.log; exit 1)
 $(HANDOFF_LOGS)/ftr_top_em.json: $(HANDOFF_LOGS)/ftr_top_signoff.txt checks/em.py
-	$(call handoff_em,ftr_top,$(TOP)/final.odb)
+	$(call handoff_em,ftr_top,$(HANDOFF_TOP_DIR)/final.odb)
 	tail -1 $(HANDOFF_LOGS)/ftr_top_em.log
 $(HANDOFF_LOGS)/ftr_part_em.json: $(HANDOFF_LOGS)/ftr_part_signoff.txt checks/em.py
 	$(call handoff_em,ftr_part,$(PART)/final.odb)
 	tail -1 $(HANDOFF_LOGS)/ftr_part_em.log
 
 $(HANDOFF_TOP)/ftr_top_supply.rst: $(HANDOFF_LOGS)/ftr_top_em.json flow/handoff/supply_report.py
-	$(PYTHON_EXE) flow/handoff/supply_report.py --level ftr_top --run $(TOP_RUN) --database $(TOP)/final.odb \
-	  --signoff $(SIGNOFF_DIR)/ftr_top --em $< --out $@
+	$(PYTHON_EXE) flow/handoff/supply_report.py --level ftr_top --run $(TOP_RUN) --database $(HANDOFF_TOP_DIR)/final.odb \
+	  --signoff $(HANDOFF_TOP_SIGNOFF) --em $< --out $@
 $(HANDOFF_PART)/ftr_part_supply.rst: $(HANDOFF_LOGS)/ftr_part_em.json flow/handoff/supply_report.py
 	$(PYTHON_EXE) flow/handoff/supply_report.py --level ftr_part --run $(PART_RUN) --database $(PART)/final.odb \
 	  --signoff $(SIGNOFF_DIR)/ftr_part --em $< --out $@

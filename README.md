@@ -29,6 +29,20 @@ clean checkout, and `signoff run --release` in that run's clone gave SIGNOFF PAS
 location; `signoff lock` in the project's checkout gives LOCK PASS. The hand-off views were built
 from the same clone's databases (runs/handoff_check.rst).
 
+**Release 1.1 is in progress.** It is a functional ECO on release 1.0's routed top, so that an
+overrun slope burst (word 4095 without slope_last) no longer holds off CONTROL.hold, MBIST and
+weight or mask access (doc/interface.rst, "Slope stream"). The RTL and testbench changes are
+patches in eco/ that make applies to a copy under build/ftr_top_eco/src; the frozen RTL,
+testbench and scripts are unchanged and still rebuild release 1.0. The ECO (flow/eco/eco.mk,
+flow/eco/cones.py, flow/ftr_top/eco_func.tcl) takes the changed registers' cones from the
+patched synthesis into the released top's final database, and signoff/ftr_top_eco.toml signs it
+off with the top's locked limits, a [frozen] table against the released database and its own
+targets. Its development run on clean run 4's databases passed every sign-off check but record,
+which needs the row that a --record run writes, and every own check (runs/top_eco_func_1.rst).
+Release 1.1 is released only once one clean `make signoff` passes at both levels and in the ECO
+configuration with every own check, and `signoff run --release` passes on the ECO; until then
+the figures below are release 1.0's.
+
 RTL freeze is declared at the RTL of commit fd1c45b; the changes since are listed in
 runs/rtl_after_freeze.rst. The outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um
 (5.282 mm2), and the lock holds it as a goal on the die area at both levels.
@@ -132,13 +146,16 @@ The test command, which CI runs:
     make ci THREADS=8
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the partition's flow through placement with its checks, the top's synthesis and
+levels, `signoff run --only lock,design,bench` on the ECO's patched copy, the partition's flow through placement with its checks, the top's synthesis and
 `signoff run --early` at both levels. `make` builds both levels through placement with the
 flow, floorplan and sizing checks.
 
 `make signoff THREADS=8` is the sign-off run from a clean checkout. It builds the partition to
 its GDS and routed views and the top on those views to its GDS, ECO rounds included, and runs
-`signoff run --record` at both levels (`SIGNOFF_ARGS` overrides the options). Beside them it
+`signoff run --record` at both levels (`SIGNOFF_ARGS` overrides the options). While the top is
+signed off it builds release 1.1's functional ECO on the released top (`make eco-gds`), then
+signs that off too (signoff/ftr_top_eco.toml) and runs its stricter antenna deck, netlist
+simulations (`make eco-sims`) and own checks (`make eco-checks`). Beside them it
 runs the stricter antenna deck on both GDS (`make antenna`, checks/antenna.py), the netlist
 simulations (`make scansim fourstate mbistsim`) and the own checks (`make own-checks`: flat
 timing of every mode at both corners, supply EM, the IR shares, the floorplan of both levels
@@ -159,5 +176,7 @@ values that the top's routing stages use.
 | flow/ | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS scripts, constraints |
 | checks/ | the project's own checks: flat timing and clock, supply EM and its current map, IR shares, floorplan, the stricter antenna deck |
 | signoff/ | sign-off configurations and the locked limits |
+| eco/ | the RTL and testbench patches of release 1.1's functional ECO |
+| designs/ | the design descriptions that sign-off reads, release 1.1's ECO among them |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records, layout pictures |
