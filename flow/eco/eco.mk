@@ -75,3 +75,8 @@ eco-checks:
 	$(PYTHON_EXE) checks/ir_share.py --top $(ECO_SIGNOFF)/report.json || status=1; \
 	DB=$(ECO)/final.odb PLACED_DB=$(TOP)/place.odb $(OPENROAD) checks/floorplan.tcl || status=1; \
 	exit $$status
+
+# Picture of the ECO's area with the new cells boxed (runs/img/ftr_top_eco_area.png)
+.PHONY: eco-picture
+eco-picture: $(ECO)/final.gds
+	$(PYTHON_EXE) flow/eco/eco_picture.py $(ECO)/final.gds $(ECO)/final.def $(TOP)/final.def $(ECO)/reports/eco_area.png

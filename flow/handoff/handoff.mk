@@ -5,9 +5,11 @@
 HANDOFF ?= build/handoff
 SIGNOFF_DIR ?= build/signoff
 # The top's database and its sign-off run; release 1.1 takes the functional ECO's
-# (HANDOFF_TOP_DIR=build/ftr_top_eco HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco)
+# (HANDOFF_TOP_DIR=build/ftr_top_eco HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco
+# HANDOFF_TOP_CONFIG=ftr_top_eco)
 HANDOFF_TOP_DIR ?= $(TOP)
 HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/ftr_top
+HANDOFF_TOP_CONFIG ?= ftr_top
 HANDOFF_TOP := $(HANDOFF)/ftr_top
 HANDOFF_PART := $(HANDOFF)/ftr_part
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -46,7 +48,7 @@ handoff: $(HANDOFF_TOP_FILES) $(HANDOFF_PART_FILES)
 $(HANDOFF_LOGS)/ftr_top_signoff.txt: $(HANDOFF_TOP_DIR)/final.odb flow/handoff/signoff_match.py $(wildcard $(HANDOFF_TOP_SIGNOFF)/report.json)
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/handoff/signoff_match.py --level ftr_top --database $(HANDOFF_TOP_DIR)/final.odb \
-	  --signoff $(HANDOFF_TOP_SIGNOFF) --out $@
+	  --signoff $(HANDOFF_TOP_SIGNOFF) --configuration $(HANDOFF_TOP_CONFIG) --out $@
 $(HANDOFF_LOGS)/ftr_part_signoff.txt: $(PART)/final.odb flow/handoff/signoff_match.py $(wildcard $(SIGNOFF_DIR)/ftr_part/report.json)
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/handoff/signoff_match.py --level ftr_part --database $(PART)/final.odb \
@@ -99,13 +101,13 @@ $(HANDOFF_PART)/ftr_part_%.spef: $(HANDOFF_LOGS)/ftr_part_signoff.txt
 	mkdir -p $(@D)
 	cp $(SIGNOFF_DIR)/ftr_part/parasitics/$*.spef $@
 
-handoff_em = rm -f $@ && openroad -python -no_splash -exit checks/em.py --report $@ $(1):$(SIGNOFF_DIR)/$(1)/ir:$(2) \
+handoff_em = rm -f $@ && openroad -python -no_splash -exit checks/em.py --report $@ $(1):$(3)/ir:$(2) \
   < /dev/null > $(HANDOFF_LOGS)/$(1)_em.log 2>&1 || test -s $@ || (tail -5 $(HANDOFF_LOGS)/$(1)_em.log; exit 1)
 $(HANDOFF_LOGS)/ftr_top_em.json: $(HANDOFF_LOGS)/ftr_top_signoff.txt checks/em.py
-	$(call handoff_em,ftr_top,$(HANDOFF_TOP_DIR)/final.odb)
+	$(call handoff_em,ftr_top,$(HANDOFF_TOP_DIR)/final.odb,$(HANDOFF_TOP_SIGNOFF))
 	tail -1 $(HANDOFF_LOGS)/ftr_top_em.log
 $(HANDOFF_LOGS)/ftr_part_em.json: $(HANDOFF_LOGS)/ftr_part_signoff.txt checks/em.py
-	$(call handoff_em,ftr_part,$(PART)/final.odb)
+	$(call handoff_em,ftr_part,$(PART)/final.odb,$(SIGNOFF_DIR)/ftr_part)
 	tail -1 $(HANDOFF_LOGS)/ftr_part_em.log
 
 $(HANDOFF_TOP)/ftr_top_supply.rst: $(HANDOFF_LOGS)/ftr_top_em.json flow/handoff/supply_report.py

@@ -23,8 +23,10 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--database", required=True)
     parser.add_argument("--signoff", required=True, help="the sign-off run's folder")
+    parser.add_argument("--configuration", help="the sign-off configuration's name, if not the level's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    configuration = args.configuration or args.level
 
     problems = []
     report_path = os.path.join(args.signoff, "report.json")
@@ -37,13 +39,13 @@ def main():
         for problem in problems:
             print(f"FAIL: {args.level}: {problem}")
         print(f"FAIL: {args.level}: sign-off has no complete run in {args.signoff} "
-              f"(signoff run signoff/{args.level}.toml makes one)")
+              f"(signoff run signoff/{configuration}.toml makes one)")
         return 1
 
     with open(report_path) as stream:
         report = json.load(stream)
-    if report.get("name") != args.level:
-        print(f"FAIL: {report_path} is the run of {report.get('name')}, not {args.level}")
+    if report.get("name") != configuration:
+        print(f"FAIL: {report_path} is the run of {report.get('name')}, not {configuration}")
         return 1
     ours = sha256(args.database)
     theirs = sha256(copy)
