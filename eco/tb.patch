@@ -90,7 +90,7 @@
      // Holds a word at the port for a number of cycles while slope_ready must stay low
      static task automatic offer_slope(input int cycles);
        @(negedge clk);
-@@ -1488,6 +1550,716 @@
+@@ -1488,6 +1550,780 @@
          fail($sformatf("MBIST started in the first cycles after rst_n: MBIST_STATUS %05h, expected %05h", status, {1'b1, masks[attempt % 2]}));
      endtask
  
@@ -542,6 +542,69 @@
 +      status_expect(6'h3F, 6'h20, "hold cleared after the good frame");
 +    endtask
 +
++    // Point 0 of a frame taken in the cycle after the slope_last that ends a skip. MASK(1) bit 0
++    // is set while MASK(0) bit 0 stays clear, so a point count that still holds a skip value
++    // there masks point 0 with the wrong word. Point 16 is sent as 0, which keeps the case's
++    // phase map valid for one iteration, because iteration 1 transforms M s only.
++    static task automatic check_point_zero_after_skip();
++      bit ready_after;
++      int limit;
++      string context_text;
++
++      if (case_iterations[0] != 1 || case_mask[0][0][0] !== 1'b0 || case_mask[0][1][0] !== 1'b0 || case_slopes[0][0] == 32'd0)
++        abort($sformatf("bench: case %s needs one iteration, points 0 and 16 outside the pupil and a slope at point 0", case_name[0]));
++
++      // case data with point 16 inside the pupil
++      case_iterations[1] = 1;
++      foreach (case_weights[0][e]) case_weights[1][e] = case_weights[0][e];
++      foreach (case_mask[0][j]) case_mask[1][j] = case_mask[0][j];
++      foreach (case_slopes[0][n]) case_slopes[1][n] = case_slopes[0][n];
++      foreach (case_phase[0][n]) case_phase[1][n] = case_phase[0][n];
++      case_mask[1][1][0] = 1'b1;
++      case_slopes[1][16] = 32'd0;
++      case_name[1] = $sformatf("%s with point 16 in the pupil at slope 0", case_name[0]);
++
++      set_control(1, 1'b1);
++      slope_blocked = 1'b1;
++      slope_blocked_reason = "with CONTROL.hold written 1 to change MASK(1)";
++      status_expect(6'h1F, 6'h10, "CONTROL.hold written 1 to change MASK(1)");
++      load_set(1);
++      status_expect(6'h1F, 6'h10, "after writing MASK(1) under hold");
++      release_hold(1);
++
++      // An overrun, 16 skipped words and the frame in one burst, so that point 0 follows the
++      // slope_last that ends the skip without a gap.
++      context_text = "overrun whose skip is followed at once by point 0";
++      arm_phase(1);
++      fork
++        begin
++          watch_overrun(context_text, 0, ready_after);
++          if (!ready_after) fail($sformatf("%s: slope_ready still low %0d cycles after word 4095", context_text, OVERRUN_SETTLE_CYCLES + 1));
++          do @(posedge clk); while (slope_valid !== 1'b1 || slope_ready !== 1'b1 || slope_last !== 1'b1);
++          @(posedge clk);
++          if (slope_valid !== 1'b1 || slope_ready !== 1'b1) fail($sformatf("%s: point 0 not taken in the cycle after the slope_last that ends the skip", context_text));
++        end
++        begin
++          burst_inner_last = POINTS + 15;
++          send_burst(1, POINTS - 16, 2 * POINTS + 16, 1'b1);
++          burst_inner_last = -1;
++        end
++      join
++      limit = case_iterations[1] * 40000 + 30000;
++      wait_phase_done(limit);
++      $display("%0.0f ns: case %s, point 0 right after a skip: %0d phase point(s) wrong", $realtime, case_name[1], phase_mismatches);
++      status_expect(6'h3F, 6'h24, $sformatf("case %s after its readout", case_name[1]));
++      clear_status();
++
++      // case mask back
++      set_control(1, 1'b1);
++      slope_blocked = 1'b1;
++      slope_blocked_reason = "with CONTROL.hold written 1 to restore MASK(1)";
++      load_set(0);
++      status_expect(6'h1F, 6'h10, "after restoring MASK(1) under hold");
++      release_hold(1);
++    endtask
++
 +    // Sweep of requests around the two words that bound a skip
 +    static function automatic string request_name(input int kind);
 +      case (kind)
@@ -802,12 +865,13 @@
 +      check_mbist_pending_at_overrun();
 +      check_mbist_in_skip();
 +      check_overrun_frame();
++      check_point_zero_after_skip();
 +    endtask
 +
    endclass
  
    // Watchdog
-@@ -1534,7 +2306,7 @@
+@@ -1534,7 +2370,7 @@
          @(negedge clk);
          slope_valid = 1'b1;
          slope_data = case_slopes[burst_slot][(burst_first + i) % POINTS];
@@ -816,7 +880,7 @@
          waited = 0;
          forever begin
            @(posedge clk);
-@@ -1696,6 +2468,10 @@
+@@ -1696,6 +2532,10 @@
          watchdog_ns = 3.0e6;
          ftr_top_steps::test_mbist();
        end

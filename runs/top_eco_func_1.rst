@@ -130,5 +130,28 @@ The [frozen] check passes with ports, pins, pin order, outline, placement (the 2
 listed as exceptions), the clock tree and the TopMetal2 layer kept. Every lower layer changed:
 the rerouted nets include the slope_ready output's, which had run on TopMetal1.
 
+Mutants
+-------
+
+The ECO configuration draws its mutants in the patched slope input, the top's own logic and the
+units beside them, and keeps release 1.0's other modules whole (signoff/ftr_top_eco.toml). Its
+development run caught 26 of 30 and the control bar's share, and passed, but left five
+survivors. One was in the patched unit:
+
+- 100: u_slope_in.point[4] stuck at 1 where the drain, flush and skip states hold the point
+  count. The skip's closing slope_last leaves slope_ready high, so point 0 of the next frame can
+  be taken in the first idle cycle, before idle clears the count, and it then reads MASK(1)
+  instead of MASK(0). In release 1.0 a cycle of slope_ready low hid this. The bench's new
+  check_point_zero_after_skip sets MASK(1) bit 0 against MASK(0) bit 0, sends point 0 in the
+  cycle after the closing slope_last and compares the phase map with the model's; with the
+  mutant applied by hand it reports 3,915 phase points wrong. A second mutant run with it
+  caught 100.
+
+The other four are in release 1.0's modules, which the ECO does not change, and stay listed as
+weaknesses: 0 (ftr_xbar, a lane's xo_valid stuck at 1 in the crossbar's hit), 21 and 92
+(ftr_mbist, an address bit of the down count inverted and do_read stuck at 1, which a fault-free
+March C- on the top's SRAM models does not show), and 23 (ftr_mbist_ctrl, top_start not reset,
+which the top engines' gated clock hides after reset).
+
 Not run here: the ECO on a database rebuilt from a clean checkout, and ``signoff run --release``
 on the ECO configuration; both belong to the release run.

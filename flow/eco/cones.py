@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
-"""Changed logic cones between two synthesized netlists of one design, for a functional ECO.
+"""Changed logic cones between the released and the patched synthesis, for a functional ECO.
 
-Every register, clock gate and macro input and every output port is an end point. Synthesis
-restructures far more logic than an RTL patch changes, so end points are compared by function:
-both netlists are simulated on the same random values of their registers, macros and ports
-(the leaves, matched by name), 262,144 patterns at once, and an end point whose values or
-whose leaves differ has changed. For each changed end point the patched netlist's cone is taken gate by gate, down
-to the first net whose values some net of the released netlist also has; that net already
-exists in the routed database and is reused. Equal values on random patterns are not a proof:
-sign-off's equivalence check of the ECO's netlist against the patched synthesis is.
-The result is a Tcl file of new gates, reused nets and end points for flow/ftr_top/eco_func.tcl.
+Synthesis restructures far more logic than an RTL patch changes, so end points (register,
+clock-gate and macro inputs, output ports) are compared by their values on shared random
+patterns of the leaves and by the leaves they read. Equal values are no proof; sign-off's
+equivalence check of the ECO's netlist is.
 """
 
 import argparse
@@ -185,7 +180,6 @@ class Netlist:
                     self.driver[net] = ("cell", name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
-        self.memo = {}
         self.values = {}
         self.supports = {}
         self.compiled = {}
@@ -200,36 +194,6 @@ class Netlist:
     def is_leaf_cell(self, master):
         directions, sequential = self.cells[master]
         return sequential or master not in STANDARD or master in TIES
-
-    def canon(self, net):
-        """Hash of the logic that drives a net, down to leaves."""
-        if net in ("0", "1"):
-            return "K" + net
-        if net in self.memo:
-            return self.memo[net]
-        self.memo[net] = "loop:" + net
-        driver = self.driver.get(net)
-        if driver is None:
-            value = "U:" + net
-        elif driver[0] == "port":
-            value = "P:" + net
-        else:
-            name, pin = driver[1], driver[2]
-            master, connections = self.instances[name]
-            if master in TIES:
-                value = "K" + TIES[master]
-            elif self.is_leaf_cell(master):
-                value = f"S:{name}/{pin}"
-            elif master in BUFFERS:
-                value = self.canon(connections["A"])
-            else:
-                directions = self.cells[master][0]
-                inputs = [(pin_name, self.canon(bit)) for pin_name, bit in sorted(connections.items())
-                          if directions.get(pin_name) == "input"]
-                text = master + "/" + pin + "(" + ",".join(f"{p}={h}" for p, h in inputs) + ")"
-                value = hashlib.sha1(text.encode()).hexdigest()
-        self.memo[net] = value
-        return value
 
     def leaf_value(self, key):
         generator = random.Random(hashlib.sha1(key.encode()).digest())
@@ -344,8 +308,8 @@ def main():
                      if patched.value(new_points[key]) != released.value(old_points[key])
                      or patched.support(new_points[key]) != released.support(old_points[key]))
 
-    # Nets of the released netlist by their values, each with its driver there; a constant's
-    # values say nothing of its function
+    # Nets of the released netlist by their values and leaves, each with its driver there; a
+    # constant's values say nothing of its function
     # Only gates that the routed database still has can be reused: the flow's repairs removed
     # and replaced some of synthesis's gates
     placed = None
