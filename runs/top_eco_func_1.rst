@@ -135,8 +135,8 @@ Mutants
 
 The ECO configuration draws its mutants in the patched slope input, the top's own logic and the
 units beside them, and keeps release 1.0's other modules whole (signoff/ftr_top_eco.toml). Its
-development run caught 26 of 30 and the control bar's share, and passed, but left five
-survivors. One was in the patched unit:
+development run caught 27 of 30 (two more proved equivalent) and 18 of 20 control mutants
+(one more equivalent), and passed, but left five survivors. One was in the patched unit:
 
 - 100: u_slope_in.point[4] stuck at 1 where the drain, flush and skip states hold the point
   count. The skip's closing slope_last leaves slope_ready high, so point 0 of the next frame can
@@ -145,7 +145,7 @@ survivors. One was in the patched unit:
   check_point_zero_after_skip sets MASK(1) bit 0 against MASK(0) bit 0, sends point 0 in the
   cycle after the closing slope_last and compares the phase map with the model's; with the
   mutant applied by hand it reports 3,915 phase points wrong. A second mutant run with it
-  caught 100.
+  caught 100, and 19 of 20 control mutants.
 
 The other four are in release 1.0's modules, which the ECO does not change, and stay listed as
 weaknesses: 0 (ftr_xbar, a lane's xo_valid stuck at 1 in the crossbar's hit), 21 and 92
