@@ -280,7 +280,7 @@ signoff:
 	  > build/checks/antenna_top.out 2>&1; echo $$? > build/checks/antenna_top.status ) & \
 	( $(MAKE) --no-print-directory scansim fourstate mbistsim > build/checks/netlist_sims.out 2>&1; \
 	  echo $$? > build/checks/netlist_sims.status ) & \
-	( $(MAKE) --no-print-directory eco-gds > build/checks/eco_flow.out 2>&1; \
+	( $(MAKE) --no-print-directory eco-gds PART_VIEWS=$(PART)/views > build/checks/eco_flow.out 2>&1; \
 	  echo $$? > build/checks/eco_flow.status ) & \
 	signoff run signoff/ftr_top.toml $(SIGNOFF_ARGS) || status=1; \
 	wait; \

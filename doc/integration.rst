@@ -19,6 +19,17 @@ measured in the routed top of run top_route_6 and compared with top_route_11's L
 signal pins are the same. Where a figure names top_route_6 or part_eco_2, it comes from that
 earlier layout, its sign-off run (signoff_3) or the hand-off views built from it as a test.
 
+Release 1.1 is release 1.0's layout with a functional ECO in the slope input and the MBIST start
+(run record "Top functional ECO 1"). Its ports, pins, pin order, outline, partitions, clock tree
+and the placement of every released cell but the 28 it removed are those of top_route_11, as
+sign-off's frozen check shows, so the pins, clocks, scan chains and supply figures below hold
+for it. Its hand-off views are built from the ECO's database (``make handoff`` with
+HANDOFF_TOP_DIR=build/ftr_top_eco, HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco and
+HANDOFF_TOP_CONFIG=ftr_top_eco). What differs at the ports is the slope_ready behaviour after an
+overrun (interface specification, "Slope stream"). Its sign-off reads setup +0.107 ns at slow and
+hold +0.065 ns at fast, against +0.108 and +0.068 ns for top_route_11, with the same IR drop,
+power within 0.01 mW and the same supply EM maxima; the flat skew at slow is 0.609 ns.
+
 
 Outline
 =======

@@ -9,6 +9,16 @@ ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO
 STD_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
+# The ECO starts from the top that make signoff built on the routed partition's views. With the
+# default PART_VIEWS, make would take the released top as out of date and build another one on
+# the placed partition's estimate views in its place.
+ECO_GOALS := eco-top eco-gds eco-picture $(ECO)/%
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS))$(filter $(ECO),$(HANDOFF_TOP_DIR)),)
+ifneq ($(PART_VIEWS),$(PART)/views)
+$(error the ECO is built on the released top, whose partition views are $(PART)/views: add PART_VIEWS=$(PART)/views)
+endif
+endif
+
 .PHONY: eco-src eco-synth eco-top eco-gds eco-sims eco-checks
 eco-src: $(ECO_SRC)/patched
 $(ECO_SRC)/patched: $(TOP_RTL) tb/ftr_top_tb.sv $(ECO_PATCHES)

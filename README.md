@@ -155,7 +155,9 @@ its GDS and routed views and the top on those views to its GDS, ECO rounds inclu
 `signoff run --record` at both levels (`SIGNOFF_ARGS` overrides the options). While the top is
 signed off it builds release 1.1's functional ECO on the released top (`make eco-gds`), then
 signs that off too (signoff/ftr_top_eco.toml) and runs its stricter antenna deck, netlist
-simulations (`make eco-sims`) and own checks (`make eco-checks`). Beside them it
+simulations (`make eco-sims`) and own checks (`make eco-checks`). Built alone, the ECO needs the
+released top's partition views named: `make eco-gds PART_VIEWS=build/ftr_part/views`, and make
+stops with an error without them. Beside them it
 runs the stricter antenna deck on both GDS (`make antenna`, checks/antenna.py), the netlist
 simulations (`make scansim fourstate mbistsim`) and the own checks (`make own-checks`: flat
 timing of every mode at both corners, supply EM, the IR shares, the floorplan of both levels
