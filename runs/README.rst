@@ -59,6 +59,9 @@ top_route_11    ftr_top   cf852ef  ECO           -0.036    -0.070    +0.071     
 top_route_11    ftr_top   cf852ef  ECO 2         +0.107    0         +0.068     n/a       0    378,304
 top_eco_func_1  ftr_top   dev      functional    -0.732    -1.230    +0.069     n/a       0    378,404
 top_eco_func_1  ftr_top   dev      functional    +0.107    0         +0.065     n/a       0    378,409
+part_route_7    ftr_part  df7f19d  detailed      +0.188    0         +0.050     0         0    338,591
+top_route_12    ftr_top   df7f19d  ECO 2         +0.107    0         +0.068     n/a       0    378,304
+top_eco_func_1  ftr_top   f1f727e  functional    +0.107    0         +0.065     n/a       0    378,409
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -98,3 +101,7 @@ merged. RTL changes after freeze are in rtl_after_freeze.rst.
 top_eco_func_1 is release 1.1's functional ECO on clean run 4's top (top_eco_func_1.rst), in
 the checkout before its commit ("dev"): its second attempt, without repair of the new logic,
 and its last, which sign-off passed but for the record row.
+
+part_route_7, top_route_12 and the last top_eco_func_1 row are clean run 5 (clean_5.rst): the
+levels' databases are the same files as part_route_6's and top_route_11's, and the ECO's the
+same file as the development run's.

@@ -33,3 +33,20 @@ ftr_top,setup_slack_ns,0.108076
 ftr_top,synth_cells,15424
 ftr_top,timed_endpoints,24527
 ftr_top,wire_length_um,2.42569e+06
+ftr_top_eco,bench_iteration_cycles,15664
+ftr_top_eco,bench_workload_cycles,30249
+ftr_top_eco,bench_workload_end_ns,1.00851e+06
+ftr_top_eco,bench_workload_start_ns,756258
+ftr_top_eco,cell_area_um2,389165
+ftr_top_eco,core_area_um2,5.02129e+06
+ftr_top_eco,die_area_um2,5.28191e+06
+ftr_top_eco,excepted_endpoints,1524
+ftr_top_eco,exceptions,20
+ftr_top_eco,hold_slack_ns,0.065376
+ftr_top_eco,max_delays_ns,8.333
+ftr_top_eco,period_ns,8.333
+ftr_top_eco,power_mw,182.096
+ftr_top_eco,setup_slack_ns,0.107176
+ftr_top_eco,synth_cells,15503
+ftr_top_eco,timed_endpoints,24527
+ftr_top_eco,wire_length_um,2.42906e+06

@@ -29,19 +29,22 @@ clean checkout, and `signoff run --release` in that run's clone gave SIGNOFF PAS
 location; `signoff lock` in the project's checkout gives LOCK PASS. The hand-off views were built
 from the same clone's databases (runs/handoff_check.rst).
 
-**Release 1.1 is in progress.** It is a functional ECO on release 1.0's routed top, so that an
-overrun slope burst (word 4095 without slope_last) no longer holds off CONTROL.hold, MBIST and
-weight or mask access (doc/interface.rst, "Slope stream"). The RTL and testbench changes are
-patches in eco/ that make applies to a copy under build/ftr_top_eco/src; the frozen RTL,
-testbench and scripts are unchanged and still rebuild release 1.0. The ECO (flow/eco/eco.mk,
-flow/eco/cones.py, flow/ftr_top/eco_func.tcl) takes the changed registers' cones from the
-patched synthesis into the released top's final database, and signoff/ftr_top_eco.toml signs it
-off with the top's locked limits, a [frozen] table against the released database and its own
-targets. Its development run on clean run 4's databases passed every sign-off check but record,
-which needs the row that a --record run writes, and every own check (runs/top_eco_func_1.rst).
-Release 1.1 is released only once one clean `make signoff` passes at both levels and in the ECO
-configuration with every own check, and `signoff run --release` passes on the ECO; until then
-the figures below are release 1.0's.
+**Release 1.1 is in progress and not yet released.** It is a functional ECO on release 1.0's
+routed top, so that an overrun slope burst (word 4095 without slope_last) no longer holds off
+CONTROL.hold, MBIST and weight or mask access (doc/interface.rst, "Slope stream"). The RTL and
+testbench changes are patches in eco/ that make applies to a copy under build/ftr_top_eco/src;
+the frozen RTL, testbench and level scripts are unchanged and still rebuild release 1.0 bit for
+bit. The ECO (flow/eco/eco.mk, flow/eco/cones.py, flow/ftr_top/eco_func.tcl) takes the changed
+registers' cones from the patched synthesis into the released top's final database, and
+signoff/ftr_top_eco.toml signs it off with the top's locked limits, a [frozen] table against the
+released database and its own targets. Clean run 5 (runs/clean_5.rst) rebuilt release 1.0 from
+commit df7f19d with the same hashes and SIGNOFF PASS at both levels, but its ECO step failed: the
+ECO's sub-make ran on the wrong partition views and began to rebuild the top (fixed in
+f1f727e). The ECO then built in the same clone from f1f727e, with the development run's hash,
+and gave SIGNOFF PASS (31 checks) and passing own checks (runs/top_eco_func_1.rst). Release 1.1
+still needs one clean `make signoff` of a fixed commit that passes every step, then
+`signoff run --release` on the ECO and its hand-off; until then the release is 1.0, and the
+figures below are release 1.0's.
 
 RTL freeze is declared at the RTL of commit fd1c45b; the changes since are listed in
 runs/rtl_after_freeze.rst. The outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um
@@ -113,7 +116,13 @@ Known weaknesses:
 - The phase has a precision floor of about 20 to 34 LSB RMS after four iterations, whatever
   the input amplitude (`doc/specification.rst`).
 - slope_ready stays high while a long burst is being discarded, even when CONTROL.hold is set
-  or MBIST is pending.
+  or MBIST is pending (release 1.0; release 1.1's ECO changes it once released).
+- Release 1.1's ECO: its mutant draw left four survivors in modules that release 1.0 did not
+  draw from (crossbar hit, two in the MBIST engine, an unreset MBIST start pulse), listed in
+  runs/top_eco_func_1.rst. The bench does not check the exact cycle from which a weight access
+  after an overrun is performed (review finding E2). The ECO routes the 60 clock trunks again,
+  as the released ECO rounds do, and its rerouted nets reach every signal layer up to
+  TopMetal1, so only TopMetal2 is held by the frozen check.
 - The whole design places about 113,000 cells (four partitions of 23,398 and a top of 19,502)
   against the requirements' estimate of 74,000.
 - Shapes of the top's power grid reach 0.63 um below the outline's south edge
