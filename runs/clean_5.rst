@@ -75,6 +75,14 @@ written by then (416 top flops a chain but the last, 412, as in the released lay
 the released placement's own log. make signoff ended with exit 2, on the ECO step and on the
 release netlist simulations, after 204.7 minutes.
 
+After make signoff, ``signoff run signoff/ftr_top_eco.toml --release`` in the same clone (its
+own output folder, 23 minutes) gave SIGNOFF PASS with 32 checks, the record among them. ``make
+handoff`` from f1f727e with HANDOFF_TOP_DIR=build/ftr_top_eco,
+HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco, HANDOFF_TOP_CONFIG=ftr_top_eco and
+PART_VIEWS=build/ftr_part/views built all 23 views from the ECO's and the partition's databases
+in 4.6 minutes, its manifest naming both sign-off runs as PASS on those databases' hashes, and
+``make handoff-check`` read the top's views at slow and fast.
+
 What this run settles, and what it leaves
 -----------------------------------------
 
@@ -83,4 +91,5 @@ sign off with the lock compared, and the ECO flow is deterministic from a clean 
 
 Left: release 1.1 needs one ``make signoff`` of a commit at or after f1f727e in a fresh clone to
 pass every step, then ``signoff run --release`` on the ECO configuration and the hand-off, as
-the release rule asks.
+the release rule asks. The ECO's release bars and hand-off have passed here on the same
+database, so that run is expected to repeat these figures.

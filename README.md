@@ -41,10 +41,12 @@ released database and its own targets. Clean run 5 (runs/clean_5.rst) rebuilt re
 commit df7f19d with the same hashes and SIGNOFF PASS at both levels, but its ECO step failed: the
 ECO's sub-make ran on the wrong partition views and began to rebuild the top (fixed in
 f1f727e). The ECO then built in the same clone from f1f727e, with the development run's hash,
-and gave SIGNOFF PASS (31 checks) and passing own checks (runs/top_eco_func_1.rst). Release 1.1
-still needs one clean `make signoff` of a fixed commit that passes every step, then
+and gave SIGNOFF PASS (31 checks), passing own checks, SIGNOFF PASS of `signoff run --release`
+(32 checks) and hand-off views that read back (runs/top_eco_func_1.rst, runs/clean_5.rst).
+Release 1.1 still needs one clean `make signoff` of a fixed commit that passes every step, then
 `signoff run --release` on the ECO and its hand-off; until then the release is 1.0, and the
-figures below are release 1.0's.
+figures below are release 1.0's. The README's figures come from clean run 4 (commit cf852ef),
+which clean run 5 repeated for both levels.
 
 RTL freeze is declared at the RTL of commit fd1c45b; the changes since are listed in
 runs/rtl_after_freeze.rst. The outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um
