@@ -151,7 +151,9 @@ The other four are in release 1.0's modules, which the ECO does not change, and 
 weaknesses: 0 (ftr_xbar, a lane's xo_valid stuck at 1 in the crossbar's hit), 21 and 92
 (ftr_mbist, an address bit of the down count inverted and do_read stuck at 1, which a fault-free
 March C- on the top's SRAM models does not show), and 23 (ftr_mbist_ctrl, top_start not reset,
-which the top engines' gated clock hides after reset).
+which the top engines' gated clock hides after reset). The bench's own weight SRAM model,
+added after commit 9223c8a, now catches 21 and 92. By the reasoning in eco_mutants_1.rst, 0 and
+23 change nothing that a functional run can reach.
 
 Not run here: the ECO on a database rebuilt from a clean checkout, and ``signoff run --release``
 on the ECO configuration; both belong to the release run.

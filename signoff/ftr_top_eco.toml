@@ -29,8 +29,11 @@ except = ["_14483_", "_14484_", "_14485_", "_15118_", "_15121_", "_15467_", "_15
   "_23761_", "_23797_", "_23798_", "_23799_", "fanout13647"]
 reason = "a functional ECO of the slope input and the MBIST start: new gates go in, no other cell moves, and the released gates that the new logic left without a load are removed (flow/ftr_top/eco_func.tcl lists them in eco_func_removed.txt)"
 
+# The bench's own model of the weight SRAMs, which behaves as the kit's and stops a run whose
+# BIST port leaves the March C- order (tb/models/sram_512x64_march.sv in the patched copy)
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/ftr_top_eco/src/tb/models/sram_512x64_march.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
