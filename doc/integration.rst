@@ -26,7 +26,8 @@ sign-off's frozen check shows, so the pins, clocks, scan chains and supply figur
 for it. Its hand-off views are built from the ECO's database (``make handoff`` with
 HANDOFF_TOP_DIR=build/ftr_top_eco, HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco and
 HANDOFF_TOP_CONFIG=ftr_top_eco). What differs at the ports is the slope_ready behaviour after an
-overrun (interface specification, "Slope stream"). Its sign-off reads setup +0.107 ns at slow and
+overrun (interface specification, "Slope stream"). Its sign-off in clean run 6 (release 1.1's
+run record) reads setup +0.107 ns at slow and
 hold +0.065 ns at fast, against +0.108 and +0.068 ns for top_route_11, with the same IR drop,
 power within 0.01 mW and the same supply EM maxima; the flat skew at slow is 0.609 ns.
 

@@ -62,6 +62,9 @@ top_eco_func_1  ftr_top   dev      functional    +0.107    0         +0.065     
 part_route_7    ftr_part  df7f19d  detailed      +0.188    0         +0.050     0         0    338,591
 top_route_12    ftr_top   df7f19d  ECO 2         +0.107    0         +0.068     n/a       0    378,304
 top_eco_func_1  ftr_top   f1f727e  functional    +0.107    0         +0.065     n/a       0    378,409
+part_route_8    ftr_part  5ed03c9  detailed      +0.188    0         +0.050     0         0    338,591
+top_route_13    ftr_top   5ed03c9  ECO 2         +0.107    0         +0.068     n/a       0    378,304
+top_eco_func_1  ftr_top   5ed03c9  functional    +0.107    0         +0.065     n/a       0    378,409
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -105,3 +108,7 @@ and its last, which sign-off passed but for the record row.
 part_route_7, top_route_12 and the last top_eco_func_1 row are clean run 5 (clean_5.rst): the
 levels' databases are the same files as part_route_6's and top_route_11's, and the ECO's the
 same file as the development run's.
+
+part_route_8, top_route_13 and the last top_eco_func_1 row are clean run 6 (clean_6.rst), release
+1.1: the three databases are again the same files as part_route_6's, top_route_11's and the
+ECO's development run, and all three signed off.

@@ -14,39 +14,35 @@ flow/gds_picture.py.
 
 ## Status
 
-Both levels are **signed off** at the sign-off command's targets. One `make signoff THREADS=8`
-from a clean checkout of commit cf852ef (clean run 4, runs/clean_4.rst, 180 minutes) built both
-levels to GDS and gave SIGNOFF PASS for the partition (`ftr_part`, layout part_route_6, 29
-checks) and for the top (`ftr_top`, layout top_route_11, 29 checks), and the stricter antenna
-deck, the netlist simulations and every own check (flat timing and skew, supply EM, IR shares,
-floorplan, sizing) passed in the same run. `signoff/pending` is empty. The figures in this README
-come from that run unless a row says otherwise; the records and this README were written at a
-later commit, which changes only records and documents.
+Both levels and release 1.1's functional ECO are **signed off** at the sign-off command's
+targets. One `make signoff THREADS=8` from a fresh clone of commit 5ed03c9 with an empty build
+folder (clean run 6, runs/clean_6.rst, 244 minutes) built both levels to GDS, built the ECO on
+the released top and gave SIGNOFF PASS, with the lock compared, for the partition (`ftr_part`,
+layout part_route_8, 30 checks), for the top (`ftr_top`, layout top_route_13, 30 checks) and
+for the ECO configuration (`ftr_top_eco`, layout top_eco_func_1, 31 checks); the stricter
+antenna deck, the netlist simulations and every own check (flat timing and skew, supply EM, IR
+shares, floorplan, sizing) passed on both levels and on the ECO's top in the same run.
+`signoff/pending` is empty. The figures in this README come from that run unless a row says
+otherwise; the records and this README were written at a later commit, which changes only
+records and documents.
 
-**Release 1.0 is commit cf852ef** (tag release-1.0). Clean run 4 is its `make signoff` from a
-clean checkout, and `signoff run --release` in that run's clone gave SIGNOFF PASS at both levels
-(30 checks each, the record among them). The lock check had nothing to compare in the clone's
-location; `signoff lock` in the project's checkout gives LOCK PASS. The hand-off views were built
-from the same clone's databases (runs/handoff_check.rst).
+**Release 1.1 is commit 5ed03c9** (tag release-1.1). It is a functional ECO on release 1.0's
+routed top: an overrun slope burst (word 4095 without slope_last) now ends as dropped at word
+4095, and while the rest of the burst is skipped, CONTROL.hold, MBIST and weight or mask access
+act as they do when the block is idle (doc/interface.rst, "Slope stream", which also says what
+release 1.0 did). The RTL and testbench changes are patches in eco/ that make applies to a copy
+under build/ftr_top_eco/src; the frozen RTL, testbench and level scripts are unchanged and
+rebuilt release 1.0's databases with its hashes in clean run 6. The ECO (flow/eco/eco.mk,
+flow/eco/cones.py, flow/ftr_top/eco_func.tcl) takes the changed registers' cones from the
+patched synthesis into the released top's final database: 39 cells added, 28 removed, none
+resized or moved, 189 nets rerouted. signoff/ftr_top_eco.toml signs it off with the top's
+locked limits, a [frozen] table against the released database and its own targets. In clean
+run 6's clone `signoff run --release` on the ECO configuration gave SIGNOFF PASS, and the
+hand-off views were built from the ECO's and the partition's databases and read back
+(runs/clean_6.rst). The partition is not changed by release 1.1.
 
-**Release 1.1 is in progress and not yet released.** It is a functional ECO on release 1.0's
-routed top, so that an overrun slope burst (word 4095 without slope_last) no longer holds off
-CONTROL.hold, MBIST and weight or mask access (doc/interface.rst, "Slope stream"). The RTL and
-testbench changes are patches in eco/ that make applies to a copy under build/ftr_top_eco/src;
-the frozen RTL, testbench and level scripts are unchanged and still rebuild release 1.0 bit for
-bit. The ECO (flow/eco/eco.mk, flow/eco/cones.py, flow/ftr_top/eco_func.tcl) takes the changed
-registers' cones from the patched synthesis into the released top's final database, and
-signoff/ftr_top_eco.toml signs it off with the top's locked limits, a [frozen] table against the
-released database and its own targets. Clean run 5 (runs/clean_5.rst) rebuilt release 1.0 from
-commit df7f19d with the same hashes and SIGNOFF PASS at both levels, but its ECO step failed: the
-ECO's sub-make ran on the wrong partition views and began to rebuild the top (fixed in
-f1f727e). The ECO then built in the same clone from f1f727e, with the development run's hash,
-and gave SIGNOFF PASS (31 checks), passing own checks, SIGNOFF PASS of `signoff run --release`
-(32 checks) and hand-off views that read back (runs/top_eco_func_1.rst, runs/clean_5.rst).
-Release 1.1 still needs one clean `make signoff` of a fixed commit that passes every step, then
-`signoff run --release` on the ECO and its hand-off; until then the release is 1.0, and the
-figures below are release 1.0's. The README's figures come from clean run 4 (commit cf852ef),
-which clean run 5 repeated for both levels.
+**Release 1.0 is commit cf852ef** (tag release-1.0), signed off by clean run 4
+(runs/clean_4.rst) and rebuilt bit for bit by clean runs 5 and 6.
 
 RTL freeze is declared at the RTL of commit fd1c45b; the changes since are listed in
 runs/rtl_after_freeze.rst. The outline is fixed at 304 rows: 4,596.48 um by 1,149.12 um
@@ -54,30 +50,32 @@ runs/rtl_after_freeze.rst. The outline is fixed at 304 rows: 4,596.48 um by 1,14
 
 ## Targets
 
-Figures come from clean run 4 (runs/clean_4.rst): `make signoff THREADS=8` from a fresh clone of
-commit cf852ef, which built the partition `part_route_6` and the top `top_route_11` and ran
-sign-off and the own checks on them, unless a row says otherwise.
+Figures come from clean run 6 (runs/clean_6.rst): `make signoff THREADS=8` from a fresh clone of
+commit 5ed03c9 (release 1.1), which built the partition `part_route_8`, the top `top_route_13`
+and the ECO `top_eco_func_1` on it and ran sign-off and the own checks on them. The top's rows
+are the ECO's, release 1.1's top, unless a row says otherwise; runs/clean_6.rst gives both the
+release 1.0 and the ECO figures.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
 | iteration | at most 17,000 cycles | 15,664 cycles | bench `test=workload`, sign-off `goals` |
 | peak workload, two iterations | at most 50,000 cycles | 30,249 cycles | bench `test=workload`, sign-off `goals` |
-| function against the bit-exact model | exact | all bench runs pass on the RTL and, from three random starts and all ones, on the netlists of both levels | sign-off `bench` and `gatesim` |
-| core clock, partition | 120 MHz | setup +0.189 ns (slow), hold +0.050 ns (fast) | sign-off `slack`, part_route_6 |
-| core clock, top | 120 MHz | setup +0.108 ns (slow), hold +0.068 ns (fast) | sign-off `slack`, top_route_11 |
-| partition utilization | 52% at RTL freeze | 52.3% placed, 56.2% after tree and repair | flow, part_route_6 |
+| function against the bit-exact model | exact | all bench runs pass on the RTL and, from three random starts and all ones, on the netlists of both levels and of the ECO | sign-off `bench` and `gatesim` |
+| core clock, partition | 120 MHz | setup +0.189 ns (slow), hold +0.050 ns (fast) | sign-off `slack`, part_route_8 |
+| core clock, top | 120 MHz | setup +0.107 ns (slow), hold +0.065 ns (fast); release 1.0 +0.108 and +0.068 | sign-off `slack`, top_eco_func_1 (top_route_13) |
+| partition utilization | 52% at RTL freeze | 52.3% placed, 56.2% after tree and repair | flow, part_route_8 (the same database as part_route_6) |
 | channels between partitions | at most 40 um | 35.04 um | checks/floorplan.tcl |
 | partition cells | ceiling 30,000 | 23,398 | flow count, without fill and diodes |
-| top cells | ceiling 28,000 | 19,502 | flow count, without fill and diodes |
-| core insertion delay | 5.1 ns at slow | 5.055 ns mean over all 11,632 core registers | checks/flat_timing.tcl |
-| core skew | at most 0.8 ns | 0.602 ns flat at slow, 0.290 ns at fast | checks/flat_timing.tcl |
-| SRAM clock advance | 0.6 +- 0.3 ns at slow | 0.57 to 0.77 ns at all 19 SRAMs | checks/flat_timing.tcl |
+| top cells | ceiling 28,000 | 19,513 (release 1.0's 19,502, plus 39 added and less 28 removed by the ECO) | flow count of top_route_13, ECO sign-off's cell counts |
+| core insertion delay | 5.1 ns at slow | 5.052 ns mean over all 11,632 core registers | checks/flat_timing.tcl on the ECO |
+| core skew | at most 0.8 ns | 0.609 ns flat at slow, 0.290 ns at fast (release 1.0 0.602 at slow) | checks/flat_timing.tcl on the ECO |
+| SRAM clock advance | 0.6 +- 0.3 ns at slow | 0.57 to 0.77 ns at all 19 SRAMs | checks/flat_timing.tcl on the ECO |
 | static IR drop, partition | its share, 0.6% | VDD 0.311%, VSS 0.299% (40.99 mW) | sign-off `ir` |
-| static IR drop, top | its share, 1.0% | VDD 0.535%, VSS 0.252% (182.09 mW) | sign-off `ir` |
-| supply EM | 35% of the LEF limit | top worst VDD Metal1 90.4% of that share, Metal5 78.2%, TopVia1 31.9%, TopMetal1 36.0% | checks/em.py |
-| DRC, LVS, antennas | clean | clean at both levels; stricter antenna deck worst 200.7 (at most 220) | sign-off, checks/antenna.py |
-| capacitance and slew | Liberty and SDC limits | clean at both levels: partition 61.49 of 64 fF at an SRAM pin; top slew 2.412 of 2.507 ns, no pin over its capacitance limit | sign-off `electrical` |
-| MBIST March C- on 19 SRAMs through the TAP | all pass, each fault seen | passes on the routed netlists of both levels | `make mbistsim` in clean run 4 |
+| static IR drop, top | its share, 1.0% | VDD 0.535%, VSS 0.252% (182.10 mW) | sign-off `ir`, top_eco_func_1 |
+| supply EM | 35% of the LEF limit | top worst VDD Metal1 90.4% of that share, Metal5 78.2%, TopVia1 31.9%, TopMetal1 36.0% | checks/em.py on the ECO |
+| DRC, LVS, antennas | clean | clean at both levels and on the ECO; stricter antenna deck worst 200.7 (at most 220) | sign-off, checks/antenna.py |
+| capacitance and slew | Liberty and SDC limits | clean at both levels: partition 61.49 of 64 fF at an SRAM pin; top slew 2.412 of 2.507 ns, no pin over its capacitance limit (worst 42.20 fF of 64 on the ECO, 42.21 in release 1.0) | sign-off `electrical` |
+| MBIST March C- on 19 SRAMs through the TAP | all pass, each fault seen | passes on the routed netlists of both levels and of the ECO | `make mbistsim` and `make eco-sims` in clean run 6 |
 
 ## Closed and open
 
@@ -97,10 +95,14 @@ Closed:
   clone and read back by `make handoff-check` (runs/handoff_check.rst), and the integration
   notes (doc/integration.rst);
 - sign-off of both levels from one `make signoff` in a clean checkout (clean run 4), with the
-  own checks, the stricter antenna deck and the netlist simulations.
+  own checks, the stricter antenna deck and the netlist simulations;
+- release 1.1's functional ECO (the overrun's end at word 4095 and the skip that follows), its
+  patches, directed tests, review findings (doc/design_review.rst, E1 to E6) and sign-off, from
+  one `make signoff` in a clean checkout (clean run 6), with its release run and hand-off views
+  (runs/clean_6.rst).
 
 The scan shift (all ten chains), four-state and MBIST simulations pass on the routed netlists of
-both levels in clean run 4. Coverage is 98.8% of lines and 96.0% of branches at the top and
+both levels and of the ECO in clean run 6. Coverage is 98.8% of lines and 96.0% of branches at the top and
 99.6% and 99.0% in the partition; the mutant bars pass at both levels, with one survivor each
 (runs/mutants_1.rst).
 
@@ -117,11 +119,11 @@ Known weaknesses:
   clean run 3's partition bench counted 40 s, and clean run 4's gave no such note.
 - The phase has a precision floor of about 20 to 34 LSB RMS after four iterations, whatever
   the input amplitude (`doc/specification.rst`).
-- slope_ready stays high while a long burst is being discarded, even when CONTROL.hold is set
-  or MBIST is pending (release 1.0; release 1.1's ECO changes it once released).
-- Release 1.1's ECO: its mutant draw left four survivors in modules that release 1.0 did not
-  draw from (crossbar hit, two in the MBIST engine, an unreset MBIST start pulse), listed in
-  runs/top_eco_func_1.rst. The bench does not check the exact cycle from which a weight access
+- Release 1.1's ECO: its mutant draw left two survivors that change nothing a functional run
+  can reach, by the reasoning in runs/eco_mutants_1.rst (0, a crossbar lane's hit; 23, an
+  unreset MBIST start pulse that the top engines' gated clock hides); two more in the MBIST
+  engine (21, 92) are caught by the bench's weight SRAM model, which checks the March C- order
+  on the SRAMs' BIST ports. The bench does not check the exact cycle from which a weight access
   after an overrun is performed (review finding E2). The ECO routes the 60 clock trunks again,
   as the released ECO rounds do, and its rerouted nets reach every signal layer up to
   TopMetal1, so only TopMetal2 is held by the frozen check.
@@ -129,8 +131,9 @@ Known weaknesses:
   against the requirements' estimate of 74,000.
 - Shapes of the top's power grid reach 0.63 um below the outline's south edge
   (doc/integration.rst).
-- The top's setup margin is +0.108 ns at the slow corner, on the path from the phase_ready port
-  through its hold buffer. Its hold margin is +0.068 ns at fast.
+- The top's setup margin is +0.107 ns at the slow corner, on the path from the phase_ready port
+  through its hold buffer (+0.108 ns in release 1.0). Its hold margin is +0.065 ns at fast
+  (+0.068 ns in release 1.0).
 - The top's VDD Metal1 rail in the weight store's register area reads 90.4% of the supply EM
   share (68.9% in clean run 3), after the ECO upsized 112 of its registers; it passes, and was
   not analysed further (runs/clean_4.rst).
