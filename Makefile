@@ -259,8 +259,7 @@ own-checks:
 # Sign-off of both levels from a clean checkout: the partition to its GDS and views, the top
 # on those views to its GDS, the sign-off command at each level (the partition first, since the
 # top's levels check reads its run), the stricter antenna deck on both GDS, the netlist
-# simulations and the own checks. The functional ECO of release 1.1 is built on the released
-# top while that top's sign-off runs, and is then signed off and checked in the same way. The partition's sign-off and antenna runs go alongside the
+# simulations and the own checks. The partition's sign-off and antenna runs go alongside the
 # top's flow, and the top's antenna run and the simulations alongside its sign-off. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_ARGS ?= --record
@@ -280,19 +279,10 @@ signoff:
 	  > build/checks/antenna_top.out 2>&1; echo $$? > build/checks/antenna_top.status ) & \
 	( $(MAKE) --no-print-directory scansim fourstate mbistsim > build/checks/netlist_sims.out 2>&1; \
 	  echo $$? > build/checks/netlist_sims.status ) & \
-	( $(MAKE) --no-print-directory eco-gds PART_VIEWS=$(PART)/views > build/checks/eco_flow.out 2>&1; \
-	  echo $$? > build/checks/eco_flow.status ) & \
 	signoff run signoff/ftr_top.toml $(SIGNOFF_ARGS) || status=1; \
 	wait; \
-	( $(PYTHON_EXE) checks/antenna.py ftr_top:$(ECO)/final.gds --out build/checks/antenna_eco \
-	  > build/checks/antenna_eco.out 2>&1; echo $$? > build/checks/antenna_eco.status ) & \
-	( $(MAKE) --no-print-directory eco-sims > build/checks/eco_sims.out 2>&1; \
-	  echo $$? > build/checks/eco_sims.status ) & \
-	signoff run signoff/ftr_top_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	wait; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	for step in signoff_ftr_part antenna_part antenna_top netlist_sims eco_flow antenna_eco eco_sims; do \
+	for step in signoff_ftr_part antenna_part antenna_top netlist_sims; do \
 	  echo "$$step: exit $$(cat build/checks/$$step.status 2>/dev/null || echo missing)"; \
 	  test "$$(cat build/checks/$$step.status 2>/dev/null)" = 0 || status=1; \
 	done; \
@@ -302,4 +292,3 @@ signoff:
 antenna:
 	$(PYTHON_EXE) checks/antenna.py ftr_part:$(PART)/final.gds ftr_top:$(TOP)/final.gds
 include flow/handoff/handoff.mk
-include flow/eco/eco.mk

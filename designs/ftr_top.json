@@ -57,7 +57,8 @@
       "+test=frame",
       "+test=regwrite",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,3 +51,34 @@ Change: not in rtl/, which stays release 1.0's. eco/rtl.patch changes ftr_slope_
 functional ECO applies it to a copy and to the released top's routed database
 (top_eco_func_1.rst). The interface specification gives the new behaviour and says how
 release 1.0 differed.
+
+Overrun skip in the RTL (release 1.2)
+-------------------------------------
+
+Reason: release 1.1's. After an overrun (word 4095 without slope_last) release 1.0 kept
+slope_ready high under CONTROL.hold and a pending MBIST run until the next slope_last. Release
+1.1 ends the frame as dropped at word 4095, holds slope_ready low for the 9 cycles in which the
+partitions finish the load pass, and skips every word up to and including the next slope_last
+under the idle rules. That change was made only as a functional ECO on the released top, so
+rtl/ and tb/ still described release 1.0.
+
+Change: ftr_slope_in now carries release 1.1's change itself. At word 4095 without slope_last
+the load finishes with load_good low and slope_ready falls. The skip state takes slope_ready
+from the idle condition, its closing slope_last only returns to idle, and the active output
+leaves the skip state out, so an MBIST run can start during a skip. The top's testbench has the
+overrun run, and the bench's own model of the weight SRAMs, which checks the March C- order on
+their BIST ports, is named as the macro's model in the top's sign-off configuration. The
+functional ECO stage and its configuration are gone from sign-off and CI.
+
+Seen: sign-off's design, bench, coverage and mutants checks passed at both levels
+(``--only lock,design,bench,coverage,mutants``). The top's six runs, overrun among them, took
+26 s together and the partition's six 20 s. Coverage is 98.8% of lines and 96.0% of branches at
+the top and 99.6% and 99.0% in the partition. The top caught 30 of 30 mutants and 20 of 20 in
+control logic, with crossbar mutant 6 set aside by rule and redrawn. The partition caught 30 of
+30 and 19 of 20, and its only survivor is mutant 100, which changes nothing that is read
+(run record "Mutant survivors after sign-off"). With release 1.0's ftr_slope_in in a scratch
+build of the same bench, the overrun run stops with 25 errors, the first of them::
+
+   ERROR 37316.9 ns: overrun before a hold: slope_ready high 1 cycle(s) after word 4095, expected low for 9 cycles
+
+Not run: gate simulation of the overrun run, which needs the synthesized and routed top.

@@ -12,8 +12,11 @@ synth = "build/ftr_top/ftr_top.v"
 odb = "build/ftr_top/final.odb"
 gds = "build/ftr_top/final.gds"
 
+# The bench's own model of the weight SRAMs, which behaves as the kit's and stops a run whose
+# BIST port leaves the March C- order
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/sram_512x64_march.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
