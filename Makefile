@@ -229,6 +229,15 @@ wire-rc-fit: $(TOP)/route.odb
 	PART_VIEWS=$(PART_VIEWS) SDC=$(TOP_SDC) $(OPENROAD) -log $(TOP)/logs/wire_rc_dump.log flow/ftr_top/wire_rc_dump.tcl
 	$(PYTHON_EXE) flow/wire_rc_fit.py --def $(TOP)/reports/wire_rc_route.def --caps $(TOP)/reports/wire_caps_route.txt
 
+# LEF abstract of the finished top, by the hand-off's script, for the outline check. It is
+# written again on every call, since a rule on the database would let make rebuild the top.
+.PHONY: views-top
+views-top:
+	rm -f $(TOP)/views/ftr_top.lef
+	mkdir -p $(TOP)/logs
+	TOP_DB=$(TOP)/final.odb OUT=$(TOP)/views/ftr_top.lef $(OPENROAD) -log $(TOP)/logs/views_lef.log \
+	  flow/handoff/abstract.tcl
+
 # The project's own checks on the finished levels, beside sign-off: flat timing of every mode at
 # both corners (one corner a session), supply EM and the IR shares from sign-off's runs, the
 # floorplan of both levels and the sizing rule. Nothing here rebuilds the layout, and every
@@ -254,6 +263,11 @@ own-checks:
 	DB=$(FINAL_TOP_DB) $(OPENROAD) checks/floorplan.tcl || status=1; \
 	echo $$status > build/checks/own_checks.status
 	$(MAKE) --no-print-directory sizing-part || echo 1 > build/checks/own_checks.status
+	$(MAKE) --no-print-directory views-top || echo 1 > build/checks/own_checks.status
+	$(PYTHON_EXE) checks/outline.py --report build/checks/outline.txt \
+	  ftr_part:$(PART)/final.gds:$(PART)/views/ftr_part.lef:$(PART)/final.def \
+	  ftr_top:$(TOP)/final_unmerged.gds:$(TOP)/views/ftr_top.lef:$(TOP)/final.def \
+	  ftr_top:$(TOP)/final.gds:$(TOP)/views/ftr_top.lef:$(TOP)/final.def || echo 1 > build/checks/own_checks.status
 	exit $$(cat build/checks/own_checks.status)
 
 # Sign-off of both levels from a clean checkout: the partition to its GDS and views, the top

@@ -89,24 +89,30 @@ set die [$block getDieArea]
 puts "$design from $database"
 
 if {$design eq "ftr_part"} {
-  # Utilization: cell area over the partition's area less its banks. The outline was sized
+  # Utilization: cell area over the core less the banks' part of it. The outline was sized
   # from the placed cells, at the whole number of rows nearest to 52% (a row moves it by
   # about 0.4 points), so the placed database is judged; the finished one, with its tree,
-  # repair buffers and diodes, is reported.
+  # repair buffers and diodes, is reported. The banks sit flush with the outline, partly in
+  # the core's inset.
   proc utilization {block} {
     set cell_area 0.0
     set macro_area 0.0
+    set core [$block getCoreArea]
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
       if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+        set box [$inst getBBox]
+        set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+        set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+        if {$dx > 0 && $dy > 0} {
+          set macro_area [expr {$macro_area + [um $dx] * [um $dy]}]
+        }
       } elseif {![$master isFiller]} {
         set cell_area [expr {$cell_area + $area}]
       }
     }
-    set die [$block getDieArea]
-    return [list $cell_area [expr {100 * $cell_area / ([um [$die dx]] * [um [$die dy]] - $macro_area)}]]
+    return [list $cell_area [expr {100 * $cell_area / ([um [$core dx]] * [um [$core dy]] - $macro_area)}]]
   }
   lassign [utilization $block] cell_area final_utilization
   puts [format "utilization %.1f%% finished (%.0f um2 of cells), reported only" $final_utilization $cell_area]

@@ -850,7 +850,7 @@ region                      size            contents
 ==========================  ==============  ==============================================
 west margin                 30.24 um        register port and TAP buffers, the TDO flop
 P0, P1, P2, P3              843.36 um       one partition each, 289 rows (1,092.4 um) from
-                                            the south edge, no south margin
+                                            the south edge, cells in its 287 inner rows
 T                           1,052.64 um     top logic, two weight SRAMs, mask SRAM
 channels                    35.04 um        P0/P1, P1/T, T/P2, P2/P3, top repeaters only
 north margin                15 rows         supply pins and collectors (56.7 um)
@@ -868,6 +868,57 @@ block faces T from both sides.
 T holds the two weight SRAMs along its north (R0) and south (MX) edges with their pins facing
 into T, and the mask SRAM in its middle, beside the edge update. The TDO flop is fixed in the
 west margin, in the row beside its pin.
+
+Core inset
+----------
+
+Every shape of a level lies inside its outline, so that the DM command block to the south and
+any neighbour at either end of the strip can abut it. The outline stays as fixed at RTL freeze,
+and the cells' rows are inset from it. The inset follows from what reaches past a row's edge.
+The cells' figures were measured on the kit's cell and SRAM layouts by flow/cell_extents.py,
+the rail and the via stack are our grid's, from the kit's rules:
+
+==================================  =====================================  ==============
+shape                               reach past the row's edge              edge it faces
+==================================  =====================================  ==============
+pSD and NWell of a cell             0.30 um beyond its sides               west, east
+NWell of a cell                     0.39 um beyond its VDD edge            south, north
+pSD of a cell                       0.18 um beyond its VSS edge            south, north
+Activ and Cont of a cell            0.15 and 0.08 um beyond either edge    south, north
+Metal1 rail (0.44 um)               0.22 um                                south, north
+rail to TopMetal1 via stack         0.63 um                                south, north
+==================================  =====================================  ==============
+
+The via stack sets the inset at the south and north edges. Its TopVia1 cut (0.42 um) takes a
+TopMetal1 enclosure of 0.42 um on each side, so the stack is 1.26 um tall, centred on the edge
+row's rail. The rows keep the outline's 3.78 um grid, which keeps the track pattern of both
+levels, so the inset there is one row. At the sides it is one site (0.48 um), the first site
+above 0.30 um.
+
+In a partition the rows then cover 842.40 um by 1,084.86 um, 287 rows from 3.78 um to
+1,088.64 um, and the core is set to them. The banks stay flush with the outline. The south and
+north rows that the inset takes lie under the banks anyway, and most of the loss is the two
+side columns beside the logic band, so the free area outside the banks falls from
+602,424 um2 to 601,666 um2 and the utilization of the partition's cells rises by about 0.07
+points. pdngen counts a strap's offset from the core, so the offsets are reduced by the inset
+and every strap and supply pin stays where release 1.1 had it. It ends each TopMetal1 strap at
+its last via (3.56 um above the south edge for VSS, 13.5 um for VDD), and only the north ends
+are carried on to the edge, where they are the supply pins.
+
+The top keeps its core's north edge under the margin and gives up its south row, so its rows
+run from 3.78 um to 1,092.42 um, 0.48 um in from the west and east edges. Its core keeps the
+full height below the margin, since the global placer wants every macro inside the core's
+height and the partitions are that tall. The partitions and the weight SRAM on the south edge
+stay flush with the outline, and the north margin, its taps and collectors are as in release
+1.1.
+
+Shapes of the macros and of the margin still touch the outline without crossing it: the SRAMs'
+NWell on their sides and their non-pin edge, their Metal3 pins on their sides and their Metal4
+supply pins on the non-pin edge, the Metal5 straps of a partition's bank grid at its west and
+east edges, and the margin's TopMetal1 collectors at both ends of the strip. A neighbour must
+keep from each edge the kit's spacing rule of each layer less our own distance from that edge,
+which for these layers is the full rule. The integration notes give the distances of the
+released layout.
 
 Pins
 ----

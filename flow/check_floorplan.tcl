@@ -106,15 +106,15 @@ proc check_pins {highest_layer sides} {
 }
 
 if {$design eq "ftr_part"} {
-  # Utilization: cell area over the core less its banks. The outline was sized at the whole
-  # number of rows nearest to 52%, and a row moves it by about 0.4 points.
+  # Utilization: cell area over the core less the banks' part of it. The outline was sized at
+  # the whole number of rows nearest to 52%, and a row moves it by about 0.4 points.
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
+      set macro_area [expr {$macro_area + [area_in_core $inst]}]
     } elseif {![$master isFiller]} {
       set cell_area [expr {$cell_area + $area}]
     }
@@ -223,7 +223,7 @@ if {$design eq "ftr_part"} {
     if {[$inst getOrient] ne $expected} {
       fail "partition [$inst getName] in column $column is [$inst getOrient], not $expected"
     }
-    if {[$box yMin] != [$core yMin] || [$box yMax] != [$core yMax]} {
+    if {[$box yMin] != [$die yMin] || [$box yMax] != [$core yMax]} {
       fail "partition [$inst getName] is not the full height below the north margin"
     }
   }
@@ -253,7 +253,7 @@ if {$design eq "ftr_part"} {
       fail "SRAM [$inst getName] lies outside T"
     }
     if {$master eq $weight_master} {
-      if {!([$box yMax] == [$core yMax] && [$inst getOrient] eq "R0") && !([$box yMin] == [$core yMin] && [$inst getOrient] eq "MX")} {
+      if {!([$box yMax] == [$core yMax] && [$inst getOrient] eq "R0") && !([$box yMin] == [$die yMin] && [$inst getOrient] eq "MX")} {
         fail "weight SRAM [$inst getName] in [$inst getOrient] does not face into T from its north or south edge"
       }
     }

@@ -19,9 +19,13 @@ if {$setup_report ne ""} {
   fail "check_setup: [lindex [split $setup_report \n] 0] (see $report_dir/check_setup.rpt)"
 }
 
-# Macros: placed, fixed, inside the core, on the manufacturing grid, overlapping nothing
+# Macros: placed, fixed, inside the outline and below a north margin, on the manufacturing
+# grid, overlapping nothing. Banks and partitions sit flush with the outline, in the core's inset.
 set block [ord::get_db_block]
+set die [$block getDieArea]
 set core [$block getCoreArea]
+set north [expr {[$die yMax] - [$core yMax] > [ord::microns_to_dbu $core_end] ? [$core yMax] : [$die yMax]}]
+set outline [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] $north]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
@@ -31,8 +35,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fail "macro [$inst getName] lies outside the core"
+  if {[$box xMin] < [$outline xMin] || [$box yMin] < [$outline yMin] || [$box xMax] > [$outline xMax] || [$box yMax] > [$outline yMax]} {
+    fail "macro [$inst getName] lies outside the outline or in its north margin"
   }
   lassign [$inst getOrigin] x y
   if {$x % $grid || $y % $grid} {

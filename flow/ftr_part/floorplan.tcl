@@ -16,10 +16,11 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 remove_buffers
 
-# Outline: the full strip height below the north margin
+# Outline: the full strip height below the north margin, the rows inset from it
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $part_width $part_height] \
   -core_area [list 0 0 $part_width $part_height]
+inset_core $core_side $core_end
 make_cell_tracks
 
 # Banks, by name: the first two along the north edge (R0, pins facing south),
@@ -42,8 +43,7 @@ set bank_y [list [microns [expr {$part_height - $bank_height}]] 0]
 foreach {row orientation} {0 R0 1 MX} {
   foreach column {0 1} {
     set name [lindex $banks [expr {2 * $row + $column}] 0]
-    place_macro -macro_name $name -orientation $orientation -exact \
-      -location [list [lindex $bank_x $column] [lindex $bank_y $row]]
+    place_fixed $name $orientation [lindex $bank_x $column] [lindex $bank_y $row]
   }
 }
 

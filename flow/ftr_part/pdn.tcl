@@ -16,8 +16,10 @@ set strap_width 6.0
 set strap_pitch 50.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# pdngen counts the offset from the core, which is inset from the outline; the straps stay
+# 10 um from the west edge
 add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -pitch $strap_pitch \
-  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 10.0 -extend_to_boundary
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [expr {10.0 - $core_side}]
 add_pdn_connect -grid core -layers [list Metal1 $supply_layer]
 
 # Bank grid: Metal5 straps across the banks' upright Metal4 supply pins, tied to the TopMetal1 straps
@@ -29,7 +31,8 @@ add_pdn_connect -grid banks -layers [list Metal5 $supply_layer]
 pdngen -dont_add_pins
 
 # Supply pins: the north end of each TopMetal1 strap, so that the partition's own drop
-# includes the straps' length
+# includes the straps' length. pdngen ends the straps at their last via, inside the
+# outline, and only their north ends are carried on to the edge for the pins.
 set block [ord::get_db_block]
 set tech_layer [[ord::get_db_tech] findLayer $supply_layer]
 set top_edge [[$block getDieArea] yMax]
@@ -42,13 +45,33 @@ foreach name {VDD VSS} {
   }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
+  set strap_end 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne $tech_layer || [$box yMax] != $top_edge} continue
+      if {![$box isVia] && [$box getTechLayer] eq $tech_layer} {
+        set strap_end [expr {max($strap_end, [$box yMax])}]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tech_layer || [$box yMax] != $strap_end} continue
+      odb::dbSBox_create $swire $tech_layer [$box xMin] [$box yMax] [$box xMax] $top_edge STRIPE
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $tech_layer [$box xMin] [expr {$top_edge - $pin_length}] [$box xMax] $top_edge
       $bpin setPlacementStatus FIRM
     }
+  }
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $tech_layer && [$box getDX] == $pin_length} {
+        lappend straps [$box xMin]
+      }
+    }
+  }
+  if {[llength [$bterm getBPins]] != [llength [lsort -unique $straps]]} {
+    error "$name: [llength [$bterm getBPins]] pins for [llength [lsort -unique $straps]] straps"
   }
   puts "$name: [llength [$bterm getBPins]] pins on $supply_layer at the north edge"
 }

@@ -14,7 +14,10 @@ share_ties sg13g2_tiehi 8 20
 stitch_scan_chains $scan_enable $scan_inputs $scan_outputs $scan_exclude $synchronizer_first_stages
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 place_partition_pins
-global_placement -density $density {*}$padding -timing_driven -routability_driven
+# Not routability-driven: the placer's own congestion estimate inflated the cells by 13 to 40%
+# from run to run, while global routing of every such placement had no overflow, so the
+# inflation only spread the cells and lengthened the wires
+global_placement -density $density {*}$padding -timing_driven
 
 # Electrical repair at the slow corner
 estimate_parasitics -placement

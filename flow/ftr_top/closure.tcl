@@ -49,7 +49,7 @@ proc report_top_closure {stage {extra {}}} {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
+      set macro_area [expr {$macro_area + [area_in_core $inst]}]
       if {[$master getName] ne $::part_master} {
         lappend banks $inst
       }

@@ -17,10 +17,11 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 remove_buffers
 
-# Outline: the 4:1 strip, with the core below the north margin
+# Outline: the 4:1 strip, with the core below the north margin and inset from the other edges
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $core_top]
+inset_core $core_side $core_end outline
 make_cell_tracks
 
 proc instances_of {master} {
@@ -44,8 +45,7 @@ if {[llength $parts] != 4} {
   error "expected four partitions, found [llength $parts]"
 }
 foreach name $parts column {0 1 2 3} {
-  place_macro -macro_name $name -exact -orientation [expr {$column < 2 ? "MY" : "R0"}] \
-    -location [list $part_x($column) $part_y]
+  place_fixed $name [expr {$column < 2 ? "MY" : "R0"}] $part_x($column) $part_y
 }
 
 # Weight SRAMs along T's north edge (R0) and south edge (MX), pins facing into T
@@ -53,10 +53,8 @@ set weights [instances_of $weight_master]
 lassign [master_size $weight_master] weight_width weight_height
 set weight_x [sites [expr {round(($t_x + ($t_width - $weight_width) / 2) / $site_width)}]]
 set t_top [microns [expr {$part_y + $part_height}]]
-place_macro -macro_name [lindex $weights 0] -exact -orientation R0 \
-  -location [list $weight_x [microns [expr {$t_top - $weight_height}]]]
-place_macro -macro_name [lindex $weights 1] -exact -orientation MX \
-  -location [list $weight_x $part_y]
+place_fixed [lindex $weights 0] R0 $weight_x [microns [expr {$t_top - $weight_height}]]
+place_fixed [lindex $weights 1] MX $weight_x $part_y
 
 # Mask SRAM in the middle of T, beside the edge update
 set mask [instances_of $mask_master]
@@ -104,13 +102,19 @@ if {$tdo_flop eq ""} {
 }
 set tdo_box [[lindex [$tdo_term getBPins] 0] getBBox]
 set tdo_y [expr {([$tdo_box yMin] + [$tdo_box yMax]) / 2}]
+set core_west [[[ord::get_db_block] getCoreArea] xMin]
+set tdo_placed 0
 foreach row [[ord::get_db_block] getRows] {
   set box [$row getBBox]
-  if {[$box xMin] == 0 && [$box yMin] <= $tdo_y && $tdo_y < [$box yMax]} {
+  if {[$box xMin] == $core_west && [$box yMin] <= $tdo_y && $tdo_y < [$box yMax]} {
     $tdo_flop setOrient [$row getOrient]
     $tdo_flop setLocation [ord::microns_to_dbu [sites 8]] [$box yMin]
     $tdo_flop setPlacementStatus FIRM
+    set tdo_placed 1
   }
+}
+if {!$tdo_placed} {
+  error "no row of the west margin beside $tdo_port"
 }
 puts "TDO flop [$tdo_flop getName] placed in the west margin"
 

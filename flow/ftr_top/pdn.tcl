@@ -17,7 +17,8 @@ set strap_width 6.0
 set strap_pitch [expr {round(($part_width + $channel_width) / 18 / 0.005) * 0.005}]
 set pair_spacing 10.0
 set channel_middle [expr {$part_x(0) + $part_width + $channel_width / 2}]
-set strap_offset [microns [expr {fmod($channel_middle - $strap_width - $pair_spacing / 2, $strap_pitch)}]]
+# pdngen counts the offset from the core, which is inset from the outline
+set strap_offset [microns [expr {fmod($channel_middle - $strap_width - $pair_spacing / 2 - $core_side + $strap_pitch, $strap_pitch)}]]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -pitch $strap_pitch \

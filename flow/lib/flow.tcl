@@ -136,7 +136,64 @@ proc repair_design_free {ports} {
   }
 }
 
-# Slow-corner timing, area and utilization (cell area over the core less its macros)
+# Core inset from the outline. initialize_floorplan refuses a macro taller than the core,
+# and the partitions and banks sit flush with the outline, so the rows are laid over the whole
+# height first and then trimmed; the rows kept keep their place and orientation. The global
+# placer also wants every macro inside the core's height, so a level whose macros span the
+# whole height (the top) keeps the core's height, and only its rows are inset there.
+proc inset_core {side end {core_height rows}} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set inset_x [ord::microns_to_dbu $side]
+  set inset_y [ord::microns_to_dbu $end]
+  set south [expr {[$core yMin] + $inset_y}]
+  set north [expr {[$core yMax] == [$die yMax] ? [$core yMax] - $inset_y : [$core yMax]}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set count [$row getSiteCount]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    if {[$box yMin] < $south || [$box yMax] > $north} continue
+    odb::dbRow_create $block $name $site [expr {[$box xMin] + $inset_x}] [$box yMin] $orient HORIZONTAL \
+      [expr {$count - 2 * $inset_x / $spacing}] $spacing
+  }
+  if {$core_height eq "rows"} {
+    $block setCoreArea [odb::new_Rect [expr {[$core xMin] + $inset_x}] $south [expr {[$core xMax] - $inset_x}] $north]
+  } else {
+    $block setCoreArea [odb::new_Rect [expr {[$core xMin] + $inset_x}] [$core yMin] [expr {[$core xMax] - $inset_x}] [$core yMax]]
+  }
+  puts [format "core inset: %d rows from %.2f to %.2f um, %.2f um from the sides" [llength [$block getRows]] \
+    [ord::dbu_to_microns $south] [ord::dbu_to_microns $north] $side]
+}
+
+# Macros sit flush with the outline, in the core's inset, where place_macro refuses them
+proc place_fixed {name orientation x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Area of an instance inside the core; a macro may sit flush with the outline, in the core's inset
+proc area_in_core {inst} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$inst getBBox]
+  set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+  set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+  if {$dx <= 0 || $dy <= 0} {
+    return 0.0
+  }
+  return [expr {[ord::dbu_to_microns $dx] * [ord::dbu_to_microns $dy]}]
+}
+
+# Slow-corner timing, area and utilization (cell area over the core less the macros' part of it)
 proc report_figures {stage} {
   set file $::report_dir/$stage.rpt
   estimate_parasitics -placement
@@ -148,7 +205,7 @@ proc report_figures {stage} {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
+      set macro_area [expr {$macro_area + [area_in_core $inst]}]
     } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -527,7 +584,7 @@ proc report_closure {stage {extra {}}} {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
+      set macro_area [expr {$macro_area + [area_in_core $inst]}]
       lappend macros $inst
     } elseif {![$master isFiller] && ![string match *antenna* [$master getName]]} {
       incr cells

@@ -28,3 +28,9 @@ set part_x(1) [microns [expr {$part_x(0) + $part_width + $channel_width}]]
 set t_x [microns [expr {$part_x(1) + $part_width + $channel_width}]]
 set part_x(2) [microns [expr {$t_x + $t_width + $channel_width}]]
 set part_x(3) [microns [expr {$part_x(2) + $part_width + $channel_width}]]
+
+# Core inset, so that no shape reaches outside the outline (specification, section "Core
+# inset"): one site at the sides for the cells' wells and implants, and one row at the south
+# and north edges for the via stacks on the edge rails. The rows keep the outline's grid.
+set core_side [sites 1]
+set core_end [rows 1]
