@@ -452,40 +452,94 @@ writes a view. make takes a database as out of date when a script is newer than 
 databases are named with ``-o`` (e.g. ``-o build/ftr_top/final.odb``) to keep make from
 rebuilding them.
 
-============================  ==============================================================
-file                          contents
-============================  ==============================================================
-ftr_top/ftr_top.gds           the top with its four partition instances merged
-ftr_top/ftr_top.lef           abstract with the signal and supply pins, Metal1 to TopMetal1
-                              obstructed over the whole block
-ftr_top/ftr_top_CORNER.lib    timing model in mode func at slow, typ and fast, one session a
-                              corner
-ftr_top/ftr_top_MODE.sdc      constraints of func, shift and mbist, written on the netlist
-ftr_top/ftr_top.v             the top's netlist, with ftr_part as a cell
-ftr_top/ftr_top_RC.spef       sign-off's extraction at each RC corner
-ftr_top/ftr_top_supply.rst    IR drop and supply EM at the peak workload
-ftr_part/ftr_part.gds         the routed partition
-ftr_part/ftr_part.lef         the partition's abstract
-ftr_part/ftr_part.v           the partition's netlist
-ftr_part/ftr_part_CORNER.lib  the partition's Liberty views, which the top's sign-off read
-ftr_part/ftr_part_RC.spef     the partition's extraction at each RC corner
-ftr_part/ftr_part_supply.rst  the partition's IR drop and supply EM
-MANIFEST.txt                  each file's size, sha256 and run, the commit, and both databases
-                              with their sha256 and sign-off verdicts
-============================  ==============================================================
+================================  ============================================================
+file                              contents
+================================  ============================================================
+ftr_top/ftr_top.gds               the top with its four partition instances merged
+ftr_top/ftr_top.lef               abstract with the signal and supply pins, Metal1 to
+                                  TopMetal1 obstructed over the whole block
+ftr_top/ftr_top_CORNER.lib        timing model in mode func at slow, typ and fast, one
+                                  session a corner, which serves mbist as well
+ftr_top/ftr_top_shift_CORNER.lib  timing model in mode shift at slow, typ and fast
+ftr_top/ftr_top_MODE.sdc          constraints of func, shift and mbist, written on the netlist
+ftr_top/ftr_top.v                 the top's netlist, with ftr_part as a cell
+ftr_top/ftr_top_RC.spef           sign-off's extraction at each RC corner
+ftr_top/ftr_top_supply.rst        IR drop and supply EM at the peak workload
+ftr_part/ftr_part.gds             the routed partition
+ftr_part/ftr_part.lef             the partition's abstract
+ftr_part/ftr_part.v               the partition's netlist
+ftr_part/ftr_part_CORNER.lib      the partition's Liberty views, which the top's sign-off read
+ftr_part/ftr_part_RC.spef         the partition's extraction at each RC corner
+ftr_part/ftr_part_supply.rst      the partition's IR drop and supply EM
+MANIFEST.txt                      each file's size, sha256 and run, the commit, and both
+                                  databases with their sha256 and sign-off verdicts
+================================  ============================================================
 
 The Liberty corners slow, typ and fast are the kit's slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C, and the SPEF files are named by those RC corners (e.g.
 ftr_top_slow_1p08V_125C.spef). Their capacitance is scaled by 1.12 at slow and 0.88 at fast, as
 sign-off scales it. The flat block is ftr_top.v with ftr_part.v under u_part0 to u_part3, each
-level's SPEF on its own netlist. ``make handoff-check`` checks the
-manifest against the files and reads the LEF and the slow and fast Liberty back under a wrapper
-that instantiates ftr_top, as the chip would. The test run of top_route_6 passed it, and it
-failed on copies with a removed, a truncated or an edited Liberty and on an SDC without its
-header line. The views of top_route_8 and part_route_4, and then those of the signed-off
+level's SPEF on its own netlist.
+
+``make handoff-check`` checks the manifest against the files, compares the LEF with the pin table
+of release 1.1, and reads the LEF with the func and the shift Liberty at slow and at fast back
+under a wrapper that instantiates ftr_top, as the chip would. The test run of top_route_6 passed
+it, and it failed on copies with a removed, a truncated or an edited Liberty and on an SDC without
+its header line. The views of top_route_8 and part_route_4, and then those of the signed-off
 top_route_11 and part_route_6, were built the same way and read back (runs/handoff_check.rst).
 The views of top_route_11 and part_route_6 are the current ones.
 
+Pin table of release 1.1
+------------------------
+
+The outline and pins of release 1.1 are committed as a table beside the hand-off scripts
+(flow/handoff/ftr_top_pins_release_1_1.csv). It holds the outline, every pin's direction and
+use, and each port's layer and rectangle in um with the edges that the shape touches, written by
+flow/handoff/pin_table.py from release 1.1's LEF. Its header names that LEF and the command.
+The check reads every line of the current LEF's macro, and a LEF that differs from the table in
+the outline, a pin's name, direction, use, layer or rectangle, or that holds a statement the
+reader does not know, fails it. A later floorplan may change the core and the obstruction, but
+not the outline or a pin.
+
+Timing each mode
+----------------
+
+The chip times the block in each mode with one Liberty view and its own constraints at the
+block's ports:
+
+======  ========================  ====================================================
+mode    Liberty view              chip's constraints at the block
+======  ========================  ====================================================
+func    ftr_top_CORNER.lib        clk at 120 MHz, scan_en and test_mode low, the func
+                                  budgets
+mbist   ftr_top_CORNER.lib        as func
+shift   ftr_top_shift_CORNER.lib  clk and reg_clk from one 25 MHz clock, scan_en,
+                                  test_mode, rst_n, reg_rst_n and tap_trst_n held
+                                  high, the shift budgets
+======  ========================  ====================================================
+
+A view holds the block's arcs but none of its budgets. write_timing_model sets the port delays
+aside while it measures the arcs, so the budgets in Port budgets reach the chip only through its
+own constraints, and ftr_top_MODE.sdc shows how the block applies them in each mode. What a mode
+changes in a view are its constant ports. Each view is written under its mode's case analysis, so
+a port held constant has no arc in it, and the chip holds that port with its own case analysis.
+write_timing_model keeps a flop's setup and hold arcs on its data pin whatever the value on its
+scan enable, so the shift view still has arcs on the slope and phase inputs. On release 1.1's
+database, with the flow's own extraction scaled to each corner, the shift views differ from the
+func views only in the resets: rst_n, reg_rst_n and tap_trst_n have no arc, and every other arc
+moves by less than 0.001 ns. At slow, scan_in takes setup -3.592 to -2.401 ns and hold 2.479 to
+3.703 ns against clk, and scan_out follows clk by 6.395 to 7.546 ns.
+
+Liberty can hold several modes in one cell only if every arc is tagged with its mode, which
+write_timing_model does not do, so each mode has its own files. The cell is ftr_top in both, and
+a chip's analysis view reads the one of its mode.
+
+The mbist constraints are those of func. The block's SDC chooses only between shift and the
+other two modes, so mbist has the same 8.333 ns clock, the same values on scan_en and test_mode,
+the same budgets and the same exceptions. The MBIST engines run on clk inside the block. On
+release 1.1's database the view written with SIGNOFF_MODE=mbist at slow was the func view but
+for its library name, and ftr_top_mbist.sdc equals ftr_top_func.sdc below its header. The func
+view therefore serves mbist, and the hand-off has no mbist Liberty.
 
 Known limitations
 =================

@@ -1,15 +1,21 @@
-# The top's views read back as a chip reads them: the LEF abstract and one corner's Liberty,
-# under a wrapper that instantiates ftr_top, with the constraints' clocks on the wrapper's ports
+# The top's views read back as a chip reads them: the LEF abstract and the Liberty of one corner
+# and mode, under a wrapper that instantiates ftr_top, with that mode's clocks on the wrapper's
+# ports
 source [file dirname [info script]]/setup.tcl
 
 set corner [env_or CORNER slow]
+set mode [env_or SIGNOFF_MODE func]
+if {$mode ni {func shift}} {
+  error "SIGNOFF_MODE is $mode, and the top's Liberty views are of func and shift"
+}
+set library [expr {$mode eq "func" ? "ftr_top_$corner" : "ftr_top_${mode}_$corner"}]
 set views [env_or VIEWS build/handoff/ftr_top]
 set wrapper [env_or WRAPPER build/handoff/check/ftr_top_wrapper.v]
-set report [env_or REPORT build/handoff/check/ftr_top_$corner.rpt]
+set report [env_or REPORT build/handoff/check/$library.rpt]
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set lef $views/ftr_top.lef
-set liberty $views/ftr_top_$corner.lib
-set sdc $views/ftr_top_func.sdc
+set liberty $views/$library.lib
+set sdc $views/ftr_top_$mode.sdc
 
 need [list $tech_lef $lef $liberty $wrapper]
 
@@ -21,10 +27,10 @@ proc read_text {file} {
 }
 
 # Each mode's constraints name their mode in the first line
-foreach mode {func shift mbist} {
-  set file $views/ftr_top_$mode.sdc
+foreach sdc_mode {func shift mbist} {
+  set file $views/ftr_top_$sdc_mode.sdc
   need [list $file]
-  if {![string match "# ftr_top constraints of mode $mode,*" [lindex [split [read_text $file] \n] 0]]} {
+  if {![string match "# ftr_top constraints of mode $sdc_mode,*" [lindex [split [read_text $file] \n] 0]]} {
     error "$file does not begin with its mode's header line"
   }
 }
@@ -45,14 +51,14 @@ foreach line $clock_lines {
   strict $line
 }
 set_propagated_clock [all_clocks]
-set_input_delay 0 -clock clk [get_ports {slope_valid slope_last slope_data[*] phase_ready}]
-set_output_delay 0 -clock clk [get_ports {slope_ready phase_valid phase_last phase_data[*]}]
+set_input_delay 0 -clock clk [get_ports {slope_valid slope_last slope_data[*] phase_ready scan_in[*]}]
+set_output_delay 0 -clock clk [get_ports {slope_ready phase_valid phase_last phase_data[*] scan_out[*]}]
 set_input_delay 0 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay 0 -clock reg_clk [get_ports {reg_ack reg_rdata[*]}]
 
 file mkdir [file dirname $report]
 utl::teeFileBegin $report
-utl::report "ftr_top views at corner $corner: $lef, $liberty, $sdc (clocks), wrapper $wrapper"
+utl::report "ftr_top views of mode $mode at corner $corner: $lef, $liberty, $sdc (clocks), wrapper $wrapper"
 
 # Pins: the LEF's against the Liberty's, and the supply pins on TopMetal1 at the north edge
 set master [[ord::get_db] findMaster ftr_top]
@@ -102,7 +108,7 @@ utl::report "[dict size $lef_pins] signal pins, the same in LEF and Liberty"
 
 # Clock pins
 foreach clock {clk reg_clk tap_tck} {
-  set lib_pin [get_lib_pins ftr_top_$corner/ftr_top/$clock]
+  set lib_pin [get_lib_pins $library/ftr_top/$clock]
   utl::report [format "%-8s capacitance %.4f pF" $clock [get_property $lib_pin capacitance]]
 }
 
@@ -130,7 +136,7 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
   utl::report [format "clk      %s %.3f to %.3f ns" $kind [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Arcs from clk to the stream ports, worst and best over each bus's bits
+# Arcs from clk to the ports that the mode times on it, worst and best over each bus's bits
 proc arcs {pattern} {
   set found {}
   foreach pin [get_pins u_ftr_top/$pattern] {
@@ -149,25 +155,46 @@ proc arcs {pattern} {
   }
   return [dict keys $found]
 }
-foreach pattern {slope_valid slope_last slope_data[*] phase_ready} {
+set clocked_inputs [dict get {
+  func {slope_valid slope_last slope_data[*] phase_ready}
+  shift {scan_in[*]}
+} $mode]
+set clocked_outputs [dict get {
+  func {slope_ready phase_valid phase_last phase_data[*]}
+  shift {scan_out[*]}
+} $mode]
+foreach pattern $clocked_inputs {
   if {[lsort [arcs $pattern]] ne {hold setup}} {
     error "$pattern lacks a setup or hold arc"
   }
 }
-foreach pattern {slope_ready phase_valid phase_last phase_data[*]} {
+foreach pattern $clocked_outputs {
   if {[arcs $pattern] ne {{Reg Clk to Q}}} {
     error "$pattern has no clock-to-output arc alone"
   }
 }
 
+# The resets keep their arcs in func and are held in shift, so a view written under the other
+# mode's case analysis fails here
+foreach {port clock} {rst_n clk reg_rst_n reg_clk tap_trst_n tap_tck} {
+  set edges [get_timing_edges -from [get_pins u_ftr_top/$clock] -to [get_pins u_ftr_top/$port]]
+  if {$mode eq "func" && ![llength $edges]} {
+    error "$port has no arc from $clock in func"
+  }
+  if {$mode eq "shift" && [llength $edges]} {
+    error "$port is held in shift but has an arc from $clock"
+  }
+}
+utl::report "resets: [expr {$mode eq "func" ? "an arc each from their clocks" : "held, without arcs"}]"
+
 report_clock_properties
-foreach ports {{slope_valid slope_last slope_data[*]} phase_ready {reg_wdata[*] reg_addr[*]}} {
+foreach ports [concat $clocked_inputs {{reg_wdata[*] reg_addr[*]}}] {
   report_checks -from [get_ports $ports] -path_delay min_max -format end -group_path_count 2
 }
-foreach ports {{phase_valid phase_last phase_data[*]} slope_ready {reg_rdata[*] reg_ack}} {
+foreach ports [concat $clocked_outputs {{reg_rdata[*] reg_ack}}] {
   report_checks -to [get_ports $ports] -path_delay min_max -format end -group_path_count 2
 }
-report_checks -from [get_ports slope_valid] -path_delay max -format full_clock_expanded
-report_checks -to [get_ports phase_valid] -path_delay max -format full_clock_expanded
+report_checks -from [get_ports [lindex $clocked_inputs 0]] -path_delay max -format full_clock_expanded
+report_checks -to [get_ports [lindex $clocked_outputs 0]] -path_delay max -format full_clock_expanded
 utl::teeFileEnd
-puts "handoff check $corner: read"
+puts "handoff check $mode $corner: read"

@@ -4,9 +4,7 @@
 # Finished databases are taken as they are with make -o, e.g. -o $(HANDOFF_TOP_DIR)/final.odb.
 HANDOFF ?= build/handoff
 SIGNOFF_DIR ?= build/signoff
-# The top's database and its sign-off run; release 1.1 takes the functional ECO's
-# (HANDOFF_TOP_DIR=build/ftr_top_eco HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco
-# HANDOFF_TOP_CONFIG=ftr_top_eco)
+# The top's database, its sign-off run and the name of its sign-off configuration
 HANDOFF_TOP_DIR ?= $(TOP)
 HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/ftr_top
 HANDOFF_TOP_CONFIG ?= ftr_top
@@ -16,6 +14,8 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RC_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift mbist
+# The top's outline and pins as released, which every later LEF must keep
+HANDOFF_PIN_TABLE ?= flow/handoff/ftr_top_pins_release_1_1.csv
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifeq ($(and $(TOP_RUN),$(PART_RUN)),)
@@ -23,8 +23,10 @@ $(error TOP_RUN and PART_RUN name the runs that made $(HANDOFF_TOP_DIR)/final.od
 endif
 endif
 
+HANDOFF_TOP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ftr_top_$(c).lib)
+HANDOFF_TOP_SHIFT_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ftr_top_shift_$(c).lib)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP)/ftr_top.gds $(HANDOFF_TOP)/ftr_top.lef $(HANDOFF_TOP)/ftr_top.v \
-  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ftr_top_$(c).lib) \
+  $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_SHIFT_LIBS) \
   $(foreach c,$(HANDOFF_RC_CORNERS),$(HANDOFF_TOP)/ftr_top_$(c).spef) \
   $(foreach m,$(HANDOFF_MODES),$(HANDOFF_TOP)/ftr_top_$(m).sdc) $(HANDOFF_TOP)/ftr_top_supply.rst
 HANDOFF_PART_FILES := $(HANDOFF_PART)/ftr_part.gds $(HANDOFF_PART)/ftr_part.lef $(HANDOFF_PART)/ftr_part.v \
@@ -32,9 +34,11 @@ HANDOFF_PART_FILES := $(HANDOFF_PART)/ftr_part.gds $(HANDOFF_PART)/ftr_part.lef 
   $(foreach c,$(HANDOFF_RC_CORNERS),$(HANDOFF_PART)/ftr_part_$(c).spef) $(HANDOFF_PART)/ftr_part_supply.rst
 HANDOFF_PART_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(PART)/views/ftr_part_$(c).lib)
 HANDOFF_TCL := flow/handoff/setup.tcl $(wildcard flow/lib/*.tcl)
-# Environment of the OpenROAD sessions on the top
+# Environment of the OpenROAD sessions on the top. CORNER in the SPEF's name stands for the
+# kit's corner name.
+HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP_SIGNOFF)/parasitics/CORNER.spef
 handoff_session = TOP_DB=$(HANDOFF_TOP_DIR)/final.odb PART_VIEWS=$(PART)/views SDC=$(TOP_SDC) TOP_RUN=$(TOP_RUN) \
-  TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/CORNER.spef OUT=$@
+  TOP_SPEF=$(HANDOFF_TOP_SPEF) OUT=$@
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_TOP_FILES) $(HANDOFF_PART_FILES)
@@ -65,11 +69,17 @@ $(HANDOFF_TOP)/ftr_top.lef: $(HANDOFF_TOP_DIR)/final.odb flow/handoff/abstract.t
 	mkdir -p $(HANDOFF_LOGS)
 	$(handoff_session) $(OPENROAD) -log $(HANDOFF_LOGS)/ftr_top_lef.log flow/handoff/abstract.tcl
 
-# Liberty of the top in the functional mode, one corner a session
-$(HANDOFF_TOP)/ftr_top_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(PART)/views/ftr_part_%.lib $(HANDOFF_LOGS)/ftr_top_signoff.txt \
-                              $(TOP_SDC) flow/handoff/liberty.tcl $(HANDOFF_TCL)
+# Liberty of the top in modes func and shift, one corner and mode a session. mbist has func's
+# constraints, so the func view serves it.
+$(HANDOFF_TOP_LIBS): $(HANDOFF_TOP)/ftr_top_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(PART)/views/ftr_part_%.lib \
+                     $(HANDOFF_LOGS)/ftr_top_signoff.txt $(TOP_SDC) flow/handoff/liberty.tcl $(HANDOFF_TCL)
 	mkdir -p $(HANDOFF_LOGS)
 	$(handoff_session) CORNER=$* SIGNOFF_MODE=func $(OPENROAD) -log $(HANDOFF_LOGS)/ftr_top_$*_lib.log flow/handoff/liberty.tcl
+$(HANDOFF_TOP_SHIFT_LIBS): $(HANDOFF_TOP)/ftr_top_shift_%.lib: $(HANDOFF_TOP_DIR)/final.odb $(PART)/views/ftr_part_%.lib \
+                           $(HANDOFF_LOGS)/ftr_top_signoff.txt $(TOP_SDC) flow/handoff/liberty.tcl $(HANDOFF_TCL)
+	mkdir -p $(HANDOFF_LOGS)
+	$(handoff_session) CORNER=$* SIGNOFF_MODE=shift $(OPENROAD) -log $(HANDOFF_LOGS)/ftr_top_shift_$*_lib.log \
+	  flow/handoff/liberty.tcl
 
 # Constraints of each mode
 $(HANDOFF_TOP)/ftr_top_%.sdc: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_PART_LIBS) $(HANDOFF_LOGS)/ftr_top_signoff.txt \
@@ -117,8 +127,9 @@ $(HANDOFF_PART)/ftr_part_supply.rst: $(HANDOFF_LOGS)/ftr_part_em.json flow/hando
 	$(PYTHON_EXE) flow/handoff/supply_report.py --level ftr_part --run $(PART_RUN) --database $(PART)/final.odb \
 	  --signoff $(SIGNOFF_DIR)/ftr_part --em $< --out $@
 
-# The top's views read back by themselves: the manifest against its files, then the LEF and the
-# Liberty at slow and at fast, one corner a session, under a wrapper that instantiates ftr_top.
+# The top's views read back by themselves: the manifest against its files, the LEF's outline
+# and pins against the released pin table, then the LEF and the Liberty of func and of shift at
+# slow and at fast, one corner and mode a session, under a wrapper that instantiates ftr_top.
 # It builds nothing of the hand-off, so a missing view fails it. Every step runs even when an
 # earlier one fails.
 handoff-check:
@@ -126,11 +137,15 @@ handoff-check:
 	rm -f $(HANDOFF)/check/ftr_top_wrapper.v
 	status=0; \
 	$(PYTHON_EXE) flow/handoff/manifest.py --verify $(HANDOFF)/MANIFEST.txt || status=1; \
+	$(PYTHON_EXE) flow/handoff/pin_table.py --lef $(HANDOFF_TOP)/ftr_top.lef --compare $(HANDOFF_PIN_TABLE) || status=1; \
 	$(PYTHON_EXE) flow/handoff/wrapper.py --lef $(HANDOFF_TOP)/ftr_top.lef --out $(HANDOFF)/check/ftr_top_wrapper.v \
 	  || status=1; \
-	for corner in slow fast; do \
-	  CORNER=$$corner VIEWS=$(HANDOFF_TOP) WRAPPER=$(HANDOFF)/check/ftr_top_wrapper.v \
-	    REPORT=$(HANDOFF)/check/ftr_top_$$corner.rpt \
-	    $(OPENROAD) -log $(HANDOFF)/check/ftr_top_$$corner.log flow/handoff/check.tcl || status=1; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    view=$$(test $$mode = func && echo $$corner || echo $${mode}_$$corner); \
+	    CORNER=$$corner SIGNOFF_MODE=$$mode VIEWS=$(HANDOFF_TOP) WRAPPER=$(HANDOFF)/check/ftr_top_wrapper.v \
+	      REPORT=$(HANDOFF)/check/ftr_top_$$view.rpt \
+	      $(OPENROAD) -log $(HANDOFF)/check/ftr_top_$$view.log flow/handoff/check.tcl || status=1; \
+	  done; \
 	done; \
 	exit $$status

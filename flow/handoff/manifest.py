@@ -12,7 +12,8 @@ GENERATOR = "flow/handoff/manifest.py"
 NOTES = ["The flat top is ftr_top.v with ftr_part.v under u_part0 to u_part3, and each level's SPEF on its own",
          "netlist. Liberty corners slow, typ and fast are the kit's slow_1p08V_125C, typ_1p20V_25C and",
          "fast_1p32V_m40C (the SRAMs' fast corner is fast_1p32V_m55C). SPEF is sign-off's extraction, named by",
-         "its RC corner, with capacitance scaled by 1.12 at slow and 0.88 at fast."]
+         "its RC corner, with capacitance scaled by 1.12 at slow and 0.88 at fast. ftr_top_CORNER.lib is mode func",
+         "and serves mbist too, whose constraints are those of func, and ftr_top_shift_CORNER.lib is mode shift."]
 
 
 def sha256(path):
