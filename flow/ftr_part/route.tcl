@@ -32,6 +32,49 @@ proc inst_nets {inst} {
   return $nets
 }
 
+# The banks' outputs: repair_design leaves a macro's output pin alone, and sign-off's
+# extraction reads a bank's long output nets a little heavier than the flow does (64.73 fF
+# against the 64 fF limit at an A_DOUT pin in part_route_9). A bank output whose net is over
+# the given share of its limit gets a buffer beside the bank, which then drives the net. The
+# limit is the banks' Liberty max_capacitance on A_DOUT, in pF.
+set bank_output_cap_limit 0.064
+proc heavy_bank_outputs {share} {
+  set heavy {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      sta::redirect_string_begin
+      report_net -digits 5 [$net getName]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: [0-9.]+-?([0-9.]*)} $text -> high] || $high eq ""} {
+        regexp {Total capacitance: ([0-9.]+)} $text -> high
+      }
+      if {$high > $share * $::bank_output_cap_limit} {
+        lappend heavy [list [$inst getName] [[$iterm getMTerm] getName] $net $high]
+      }
+    }
+  }
+  return $heavy
+}
+
+proc buffer_bank_outputs {share} {
+  set count 0
+  foreach entry [heavy_bank_outputs $share] {
+    lassign $entry inst_name pin_name net high
+    set pin [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+    lassign [$pin getAvgXY] found x y
+    # Without names insert_buffer crashes here (makeNewInstName)
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name bank_output_$count -net_name bank_output_net_$count
+    puts [format "ECO: %s/%s drives %.1f fF, buffered" $inst_name $pin_name [expr {$high * 1000}]]
+    incr count
+  }
+  return $count
+}
+
 # Antenna repair, then detailed routing again, until check_antennas is clean
 proc route_antennas {rounds} {
   for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
@@ -156,9 +199,11 @@ if {$step eq "global"} {
   # the electrical limits with no marker stays as it is. Setup keeps a small margin, since the
   # ECO's own routing moves some wires.
   set eco_setup_margin 0.1
+  set bank_output_share 0.9
   set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [sta::worst_slack -min -scene slow] >= 0
     && [sta::worst_slack -max -scene fast] >= 0 && [sta::worst_slack -min -scene fast] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [llength [heavy_bank_outputs $bank_output_share]] == 0
     && [drc_count $report_dir/route_drc.rpt] == 0}]
   set block [ord::get_db_block]
   if {$met} {
@@ -195,6 +240,7 @@ if {$step eq "global"} {
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     repair_design_free $test_controls
   }
+  buffer_bank_outputs $bank_output_share
   repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
   if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
     repair_timing_free $test_controls -hold -hold_margin 0.05
