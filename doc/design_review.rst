@@ -294,3 +294,103 @@ the interface specification.
      - The note says what 1.0 held off and what 1.1 adds.
      - None beyond E1 and E2: a correction of the document.
 
+
+Review of the core inset
+========================
+
+Release 1.2 insets the rows of both levels from their outlines (specification, "Core inset").
+Before its sign-off the change was reviewed against the requirements by a reviewer who had not
+worked on it, reading the floorplan and power-grid sections and the changed scripts and
+placing both levels with the release 1.1 and the release 1.2 scripts from the same netlists.
+The review looked at the edge rows and their rails, the strap ends at the four corners, the
+partitions' edges inside the top, the pins on the edges and the north margin. F1 to F3 are its
+serious findings and F4 to F10 its minor ones. Nothing it found reached outside either outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - pdngen counts a strap's offset from the core, so with the inset every strap and supply
+       pin of both levels moved 0.48 um east, and the north margin's fingers and cut counts
+       changed with them (tap 0 from 1,020 to 1,032 cuts).
+     - serious
+     - Both grids take the inset off their offsets. The partition's 34 supply pins and the
+       top's strap pairs are back where release 1.1 had them.
+     - The top's grid log prints the five taps with release 1.1's fingers and cuts, and the
+       partition's LEF pins, supply pins included, equal release 1.1's (run record "Core
+       inset 1").
+   * - F2
+     - The top's placed timing got worse with the new floorplan alone: the crossbar's inputs
+       from the partitions went from about -0.3 to -1.2 ns at placement with ideal clocks
+       (TNS -6.1 to -43.5 ns).
+     - serious
+     - None in the floorplan. The placed figure depends on the partition's estimate views and
+       moves with every placement. The top is judged after its tree and at global route,
+       where the flow's own margins apply.
+     - The top's flow to its final database and sign-off's slack in every mode.
+   * - F3
+     - Shapes of the macros and of the margin still touch the outline without crossing it:
+       the SRAMs' NWell, Metal3 and Metal4 pins, a partition's bank-grid Metal5 at its sides
+       and the margin's TopMetal1 collectors at the strip's ends. A neighbour must keep the
+       full spacing rule there, which the specification did not say.
+     - serious
+     - The specification lists them, and the integration notes give each layer's clearance
+       from each edge as the outline check measures it on the released GDS.
+     - checks/outline.py, whose clearance table the run record quotes; the integration notes
+       take it over from the release run.
+   * - F4
+     - The integration notes still described release 1.1's core and its shapes below the
+       south edge.
+     - minor
+     - Rewritten from the release 1.2 layout.
+     - The outline check's tables in the run record.
+   * - F5
+     - The specification said that the top's core runs from 3.78 um; only its rows do, since
+       the global placer wants the partitions inside the core's height.
+     - minor
+     - Corrected.
+     - flow/lib/flow.tcl inset_core, and the floorplan log's row count.
+   * - F6
+     - The free area before the inset was 602,424 um2, not 602,413, and most of the loss is
+       the side columns, not the south and north rows.
+     - minor
+     - Corrected.
+     - Hand calculation in the specification.
+   * - F7
+     - The reach table left out Activ at the VDD edge and Cont, and implied that the rail and
+       the via stack were measured by flow/cell_extents.py.
+     - minor
+     - Completed, and the rail and the stack are said to come from the grid and the kit's
+       rules (TV1.a, TV1.d).
+     - flow/cell_extents.py output.
+   * - F8
+     - With macros allowed outside the core, the flow check no longer rejected a macro in the
+       north margin.
+     - minor
+     - The check takes the outline less the north margin where a level has one.
+     - flow/check_flow.tcl, seen to fail with the mask SRAM moved into the margin.
+   * - F9
+     - A partition strap ending lower than the rest would lose its supply pin silently.
+     - minor
+     - The grid step stops unless every TopMetal1 strap of a net has its pin.
+     - flow/ftr_part/pdn.tcl.
+   * - F10
+     - The specification defined utilization twice, and gave the top's strap pitch as
+       49.17 um (48.80 um built, an error older than the change). Two new comments cited a
+       document by file name, one comment sat above the wrong procedure, and the hand-off named
+       a pin table that was not yet committed.
+     - minor
+     - Corrected; the pin table is committed with its generator.
+     - make handoff-check, which compares the LEF with the pin table.
+
+It found fine: every signal pin of both levels and the TDO flop's place equal release 1.1's,
+the track grids are unchanged, cells stop 0.18 um inside the side edges, the top's channel
+rows end 2.40 um from every partition edge as before, and the channels stay 35.04 um. It did
+not run DRC, LVS, IR or EM, nor judge abutment by a DRC run with a neighbour placed beside the
+block.

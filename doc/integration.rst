@@ -550,9 +550,13 @@ Known limitations
   TopMetal1. In the merged GDS of top_route_6, NWell and pSD also reach up to 0.24 um beyond the
   west and east edges, and the active and implant layers up to 0.18 um below the south edge,
   from the standard cells of the edge rows. The LEF does not show these layers, so the
-  neighbours keep the kit's well spacing from those edges.
-- The top Liberty covers mode func only. mbist has the same port budgets, and shift is timed
-  with the SDC views and the netlist. scan_en and test_mode have no arcs in it.
+  neighbours keep the kit's well spacing from those edges. The flow since release 1.1 insets
+  the rows of both levels from their outlines (specification, "Core inset"), and a development
+  build of it passes the outline check (checks/outline.py) on the partition and the top (run
+  record "Core inset 1"); this item stays until release 1.2's release run has passed.
+- The hand-off views of release 1.1 hold the top's Liberty of mode func only; mbist has the same
+  port budgets, and shift is timed with the SDC views and the netlist. The hand-off scripts
+  since release 1.1 also write the shift mode's Liberty (Hand-off views, "Timing each mode").
 - The Liberty views were written with no driving cell on the clock ports. With sg13g2_buf_4 on
   clk, as in the SDC, every arc from clk moves by 0.051 ns at slow in top_route_6.
 - The SDC views name internal pins. The port budgets take a register's clock pin as reference

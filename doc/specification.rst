@@ -819,8 +819,9 @@ Outline
 
 The die is a 4:1 strip between the centroider (north) and the DM command block (south), and
 its height is a whole number of 3.78 um rows. The outline was fixed at RTL freeze from the
-placed cell area, at 52% utilization in the partitions (cell area over the partition's area
-less its macros).
+placed cell area, at 52% utilization in the partitions. Utilization is the cell area over the
+core less the macros' part of it. At RTL freeze the core was the partition's whole area, and
+since release 1.2 it is inset from it (Core inset below).
 
 The macros set a floor. A partition must be at least 843 um wide for two 512x32 macros
 (416.64 um each) side by side with their keep-outs, and T at least 804 um for a 512x64 macro
@@ -1063,7 +1064,8 @@ came from a trial on that layout (runs/top_margin_1.rst).
 
 TopMetal1 straps run north to south, with via stacks down to the Metal1 rails. The top's
 straps run in pairs over T, the channels and the west margin, at a pitch of one eighteenth of
-a partition and its channel (49.17 um), which puts a pair in the middle of every channel.
+a partition and its channel (48.80 um), which puts a pair near the middle of every channel
+(pdngen's offset places the pairs 3 um west of it).
 Each partition's straps are its own, 6 um wide at a 50 um pitch, and its 17 VDD and 17 VSS supply pins are at their north ends only, so
 its own IR run includes the drop along them. Metal5 straps are used only across the banks'
 Metal4 supply pins, since Metal5 runs parallel to the rails. The flow's grid check passes on

@@ -65,6 +65,16 @@ top_eco_func_1  ftr_top   f1f727e  functional    +0.107    0         +0.065     
 part_route_8    ftr_part  5ed03c9  detailed      +0.188    0         +0.050     0         0    338,591
 top_route_13    ftr_top   5ed03c9  ECO 2         +0.107    0         +0.068     n/a       0    378,304
 top_eco_func_1  ftr_top   5ed03c9  functional    +0.107    0         +0.065     n/a       0    378,409
+part_route_9    ftr_part  d8c8db8  placement     +0.343    0         -0.235     n/a       n/a  313,570
+part_route_9    ftr_part  d8c8db8  global route  +0.136    0         +0.049     0         n/a  340,516
+part_route_9    ftr_part  d8c8db8  detailed      +0.157    0         +0.065     n/a       0    340,516
+part_eco_3a     ftr_part  dev      ECO           +0.158    0         +0.065     n/a       0    340,588
+part_eco_3b     ftr_part  dev      ECO           -1.342    -4.048    +0.061     n/a       0    340,987
+top_route_14    ftr_top   e2d87d8  placement     -0.866    -24.88    -0.288     n/a       n/a  347,862
+top_route_14    ftr_top   e2d87d8  global route  -0.217    -0.446    +0.051     0         n/a  379,903
+top_route_14    ftr_top   e2d87d8  detailed      -0.256    -0.623    -0.028     n/a       0    379,903
+top_route_14    ftr_top   e2d87d8  ECO           +0.113    0         +0.068     n/a       0    381,332
+top_route_14    ftr_top   e2d87d8  ECO 2         +0.176    0         +0.068     n/a       0    381,361
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -112,3 +122,9 @@ same file as the development run's.
 part_route_8, top_route_13 and the last top_eco_func_1 row are clean run 6 (clean_6.rst), release
 1.1: the three databases are again the same files as part_route_6's, top_route_11's and the
 ECO's development run, and all three signed off.
+
+part_route_9, part_eco_3a and top_route_14 are the development runs of release 1.2's core inset
+in the project's checkout (inset_1.rst). part_route_9 is placed without the routability mode;
+its earlier placements with it are in that record's table. part_eco_3a is the ECO stage's bank
+output buffering on part_route_9's route, before the commit that adds it ("dev"); part_eco_3b
+added repair with margins to it and was dropped. The top was built on part_route_9's views.

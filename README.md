@@ -14,7 +14,19 @@ flow/gds_picture.py.
 
 ## Status
 
-Both levels and release 1.1's functional ECO are **signed off** at the sign-off command's
+**Release 1.2 is in development on main and not signed off.** Main carries release 1.1's
+function in rtl/ and tb/ (runs/rtl_after_freeze.rst), so the functional-ECO stage has left
+`make signoff`, and the core inset of both levels, which keeps every shape inside each level's
+outline (specification, "Core inset"; runs/inset_1.rst). In the development runs of that record
+the top (top_route_14, on the inset partition's views) passed every sign-off check but
+`levels`, with setup +0.176 ns and hold +0.068 ns, and every own check, the new outline check
+on the partition, the top and the merged top among them. The partition (part_route_9) failed
+sign-off's `electrical` check: first a bank output at 64.73 fF of 64, which the partition's ECO
+stage now buffers, and after that ECO a bank input's slew at 0.5977 ns of 0.5952 ns, which is
+open. `make signoff` at this commit therefore fails. The figures and tables below are release
+1.1's, from clean run 6.
+
+Release 1.1 is the latest release. Both its levels and its functional ECO are **signed off** at the sign-off command's
 targets. One `make signoff THREADS=8` from a fresh clone of commit 5ed03c9 with an empty build
 folder (clean run 6, runs/clean_6.rst, 244 minutes) built both levels to GDS, built the ECO on
 the released top and gave SIGNOFF PASS, with the lock compared, for the partition (`ftr_part`,
@@ -30,7 +42,7 @@ records and documents.
 routed top: an overrun slope burst (word 4095 without slope_last) now ends as dropped at word
 4095, and while the rest of the burst is skipped, CONTROL.hold, MBIST and weight or mask access
 act as they do when the block is idle (doc/interface.rst, "Slope stream", which also says what
-release 1.0 did). The RTL and testbench changes are patches in eco/ that make applies to a copy
+release 1.0 did). At tag release-1.1 the RTL and testbench changes are patches in eco/ that make applies to a copy
 under build/ftr_top_eco/src; the frozen RTL, testbench and level scripts are unchanged and
 rebuilt release 1.0's databases with its hashes in clean run 6. The ECO (flow/eco/eco.mk,
 flow/eco/cones.py, flow/ftr_top/eco_func.tcl) takes the changed registers' cones from the
@@ -106,7 +118,11 @@ both levels and of the ECO in clean run 6. Coverage is 98.8% of lines and 96.0% 
 99.6% and 99.0% in the partition; the mutant bars pass at both levels, with one survivor each
 (runs/mutants_1.rst).
 
-Open: nothing of the requirements. doc/integration.rst takes its figures from clean run 4 and
+Open for release 1.2: the partition's sign-off (one bank input's slew after its ECO), its
+setup margin (+0.157 ns against release 1.1's +0.189 ns), the top's worst capacitance (55.47 fF
+against 42.20 fF), the clean run from a fresh clone with its release runs and hand-off, and the
+integration notes' outline and clearance figures, which follow the release run. Open for
+release 1.1: nothing of the requirements. doc/integration.rst takes its figures from clean run 4 and
 its hand-off views, apart from a few that name the earlier layout top_route_6 (the pins were
 measured there and are the same in top_route_11's LEF).
 
@@ -129,8 +145,8 @@ Known weaknesses:
   TopMetal1, so only TopMetal2 is held by the frozen check.
 - The whole design places about 113,000 cells (four partitions of 23,398 and a top of 19,502)
   against the requirements' estimate of 74,000.
-- Shapes of the top's power grid reach 0.63 um below the outline's south edge
-  (doc/integration.rst).
+- Shapes of the top's power grid reach 0.63 um below the outline's south edge in releases 1.0
+  and 1.1 (doc/integration.rst); main's core inset removes them, not yet in a release.
 - The top's setup margin is +0.107 ns at the slow corner, on the path from the phase_ready port
   through its hold buffer (+0.108 ns in release 1.0). Its hold margin is +0.065 ns at fast
   (+0.068 ns in release 1.0).
@@ -160,25 +176,30 @@ The test command, which CI runs:
     make ci THREADS=8
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, `signoff run --only lock,design,bench` on the ECO's patched copy, the partition's flow through placement with its checks, the top's synthesis and
+levels, the partition's flow through placement with its checks, the top's synthesis and
 `signoff run --early` at both levels. `make` builds both levels through placement with the
 flow, floorplan and sizing checks.
 
 `make signoff THREADS=8` is the sign-off run from a clean checkout. It builds the partition to
 its GDS and routed views and the top on those views to its GDS, ECO rounds included, and runs
-`signoff run --record` at both levels (`SIGNOFF_ARGS` overrides the options). While the top is
-signed off it builds release 1.1's functional ECO on the released top (`make eco-gds`), then
-signs that off too (signoff/ftr_top_eco.toml) and runs its stricter antenna deck, netlist
-simulations (`make eco-sims`) and own checks (`make eco-checks`). Built alone, the ECO needs the
-released top's partition views named: `make eco-gds PART_VIEWS=build/ftr_part/views`, and make
-stops with an error without them. Beside them it
+`signoff run --record` at both levels (`SIGNOFF_ARGS` overrides the options). Beside them it
 runs the stricter antenna deck on both GDS (`make antenna`, checks/antenna.py), the netlist
 simulations (`make scansim fourstate mbistsim`) and the own checks (`make own-checks`: flat
-timing of every mode at both corners, supply EM, the IR shares, the floorplan of both levels
-and the sizing rule). It ends with each step's exit status and fails if any step failed.
+timing of every mode at both corners, supply EM, the IR shares, the floorplan of both levels,
+the sizing rule, and the outline check of the partition, the top and the merged top,
+checks/outline.py). It ends with each step's exit status and fails if any step failed.
+
+Releases are tagged in this repository (release-1.0, release-1.1). A release is rebuilt from a
+fresh clone checked out at its tag, with an empty build folder, by the `make signoff THREADS=8`
+of that commit: release 1.0's builds both levels, and release 1.1's builds release 1.0 and then
+its functional ECO on the released top from the patches in eco/ (its README gives the goals).
+Since release 1.1 the ECO's change is part of rtl/ and tb/, and the ECO stage is no longer in
+`make signoff`.
 
 `make handoff TOP_RUN=NAME PART_RUN=NAME` then writes the views for chip integration into
-build/handoff (doc/integration.rst), and `make handoff-check` reads the top's views back.
+build/handoff (doc/integration.rst), and `make handoff-check` reads the top's views back and
+compares the top's LEF with the pin table of release 1.1's LEF
+(flow/handoff/ftr_top_pins_release_1_1.csv, written by flow/handoff/pin_table.py).
 `python3 model/gen_cases.py` regenerates `tests/cases/`. `make wire-rc-fit` fits the routing
 layers' wire capacitance to a routed top's extraction (flow/wire_rc_fit.py), the source of the
 values that the top's routing stages use.
@@ -189,10 +210,9 @@ values that the top's routing stages use.
 | tb/ | the top-level testbench |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | model tests, generated cases, the fault patch, the CI script |
-| flow/ | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS scripts, constraints |
-| checks/ | the project's own checks: flat timing and clock, supply EM and its current map, IR shares, floorplan, the stricter antenna deck |
+| flow/ | synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS scripts, constraints, hand-off |
+| checks/ | the project's own checks: flat timing and clock, supply EM and its current map, IR shares, floorplan, outline, the stricter antenna deck |
 | signoff/ | sign-off configurations and the locked limits |
-| eco/ | the RTL and testbench patches of release 1.1's functional ECO |
-| designs/ | the design descriptions that sign-off reads, release 1.1's ECO among them |
+| designs/ | the design descriptions that sign-off reads |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records, layout pictures |
