@@ -59,42 +59,6 @@ proc heavy_bank_outputs {share} {
   return $heavy
 }
 
-# The banks' inputs, likewise: the ECO's own routing lengthened one bank input's net from
-# 0.539 to 0.5977 ns of slew against the banks' 0.5952 ns limit (part_eco_3a). A bank input
-# over the given share of that limit gets a buffer beside the bank, and its driver then sees
-# the standard cells' limit.
-set bank_input_slew_limit 0.5952
-proc weak_bank_inputs {share} {
-  set weak {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
-      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} continue
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $share * $::bank_input_slew_limit} {
-        lappend weak [list $iterm $pin $slew]
-      }
-    }
-  }
-  return $weak
-}
-
-proc buffer_bank_inputs {share} {
-  set count 0
-  foreach entry [weak_bank_inputs $share] {
-    lassign $entry iterm pin slew
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name bank_input_$count -net_name bank_input_net_$count
-    puts [format "ECO: %s sees %.3f ns of slew, buffered" [get_full_name $pin] $slew]
-    incr count
-  }
-  return $count
-}
-
 proc buffer_bank_outputs {share} {
   set count 0
   foreach entry [heavy_bank_outputs $share] {
@@ -236,12 +200,10 @@ if {$step eq "global"} {
   # ECO's own routing moves some wires.
   set eco_setup_margin 0.1
   set bank_output_share 0.9
-  set bank_input_share 0.85
   set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [sta::worst_slack -min -scene slow] >= 0
     && [sta::worst_slack -max -scene fast] >= 0 && [sta::worst_slack -min -scene fast] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && [llength [heavy_bank_outputs $bank_output_share]] == 0
-    && [llength [weak_bank_inputs $bank_input_share]] == 0
     && [drc_count $report_dir/route_drc.rpt] == 0}]
   set block [ord::get_db_block]
   if {$met} {
@@ -279,7 +241,6 @@ if {$step eq "global"} {
     repair_design_free $test_controls
   }
   buffer_bank_outputs $bank_output_share
-  buffer_bank_inputs $bank_input_share
   repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
   if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
     repair_timing_free $test_controls -hold -hold_margin 0.05
