@@ -70,6 +70,7 @@ part_route_9    ftr_part  d8c8db8  global route  +0.136    0         +0.049     
 part_route_9    ftr_part  d8c8db8  detailed      +0.157    0         +0.065     n/a       0    340,516
 part_eco_3a     ftr_part  dev      ECO           +0.158    0         +0.065     n/a       0    340,588
 part_eco_3b     ftr_part  dev      ECO           -1.342    -4.048    +0.061     n/a       0    340,987
+part_eco_3c     ftr_part  ea9bff5  ECO           +0.157    0         +0.063     n/a       0    n/a
 top_route_14    ftr_top   e2d87d8  placement     -0.866    -24.88    -0.288     n/a       n/a  347,862
 top_route_14    ftr_top   e2d87d8  global route  -0.217    -0.446    +0.051     0         n/a  379,903
 top_route_14    ftr_top   e2d87d8  detailed      -0.256    -0.623    -0.028     n/a       0    379,903
@@ -127,4 +128,5 @@ part_route_9, part_eco_3a and top_route_14 are the development runs of release 1
 in the project's checkout (inset_1.rst). part_route_9 is placed without the routability mode;
 its earlier placements with it are in that record's table. part_eco_3a is the ECO stage's bank
 output buffering on part_route_9's route, before the commit that adds it ("dev"); part_eco_3b
-added repair with margins to it and was dropped. The top was built on part_route_9's views.
+added repair with margins to it and was dropped; part_eco_3c added buffers at the bank inputs,
+failed sign-off's electrical check and was reverted. The top was built on part_route_9's views.

@@ -78,6 +78,20 @@ buffered 53 long wires and changed 155 cells on 589 nets, and the reroute left s
 -1.342 ns. It was dropped, and the committed ECO stage is the first attempt's. The bank input's
 slew stays open: the partition does not sign off at this commit.
 
+A third attempt (part_eco_3c, committed and then reverted) buffered every bank input above 85%
+of the 0.5952 ns limit beside the bank as well (A_DIN[2] at 0.539 ns, A_DIN[0] at 0.551 ns,
+A_BIST_EN at 0.518 ns before the ECO). The ECO itself ended at setup +0.157 ns, hold +0.063 ns
+and no marker, but sign-off failed ``electrical`` on the net that now ran from A_DIN[2]'s old
+driver to the new buffer::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place9211/X 388.8 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst macro_diode_76/A 2.637 ns (at most 2.507), bank_input_011598/A 2.637 ns (at most 2.507)
+
+The buffer sits beside the bank pin as intended (461.28, 211.68), so the 388.8 fF comes from
+the rerouted net between it and its sg13g2_buf_1 driver 190 um away, which was not analysed
+further in this run. The next attempt should size the driver of such a net and keep its
+route, rather than add a cell whose reroute the ECO does not control.
+
 Top (top_route_14)
 ------------------
 
