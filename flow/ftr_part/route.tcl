@@ -75,6 +75,105 @@ proc buffer_bank_outputs {share} {
   return $count
 }
 
+# The banks' inputs: sign-off's extraction reads a long net's slew at a bank input about a
+# tenth above the flow's (0.5977 ns against the flow's 0.539 ns at bank 3's A_DIN[2], driven
+# by a buf_1, after part_eco_3a; the banks' Liberty max_transition is 0.5952 ns). An input
+# whose slew is over the given share of that limit gets a stronger driver in place: the
+# driver's next drive strength of at least four times its own, or its strongest. The net
+# keeps its loads, so no new net goes to the router.
+set bank_input_slew_limit 0.5952
+proc slow_bank_inputs {share} {
+  set slow {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $share * $::bank_input_slew_limit} {
+        lappend slow [list [$inst getName] [[$iterm getMTerm] getName] $net $slew]
+      }
+    }
+  }
+  return $slow
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family strength]} {
+    return ""
+  }
+  set best ""
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.*_)([0-9]+)$} [$candidate getName] -> other other_strength]
+          || $other ne $family || $other_strength <= $strength} continue
+      # The smallest of at least four times the strength, else the strongest
+      set enough [expr {$other_strength >= 4 * $strength}]
+      set best_enough [expr {$best_strength >= 4 * $strength}]
+      if {$best eq "" || ($enough && (!$best_enough || $other_strength < $best_strength))
+          || (!$enough && !$best_enough && $other_strength > $best_strength)} {
+        set best $candidate
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+
+proc strengthen_bank_inputs {share} {
+  set count 0
+  set done {}
+  foreach entry [slow_bank_inputs $share] {
+    lassign $entry inst_name pin_name net slew
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set stronger [stronger_master [$driver getMaster]]
+      if {$stronger eq "" || [$driver getName] in $done} {
+        puts [format "ECO: %s/%s at %.4f ns, driver %s (%s) not strengthened" $inst_name \
+          $pin_name $slew [$driver getName] [[$driver getMaster] getName]]
+        continue
+      }
+      puts [format "ECO: %s/%s at %.4f ns, driver %s from %s to %s" $inst_name $pin_name \
+        $slew [$driver getName] [[$driver getMaster] getName] [$stronger getName]]
+      $driver swapMaster $stronger
+      lappend done [$driver getName]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Rerouted nets whose wires leave their pins' bounding box by more than the given distance,
+# in um: a global route round a full region shows here (eco_detours.txt)
+proc detoured_nets {names reach} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set detoured {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    set box [$net getTermBBox]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set worst 0
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] x y
+      set out [expr {max([$box xMin] - $x, $x - [$box xMax], [$box yMin] - $y, $y - [$box yMax], 0)}]
+      set worst [expr {max($worst, $out)}]
+    }
+    if {$worst > $limit} {
+      lappend detoured [list $name [ord::dbu_to_microns $worst]]
+    }
+  }
+  return $detoured
+}
+
 # Antenna repair, then detailed routing again, until check_antennas is clean
 proc route_antennas {rounds} {
   for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
@@ -86,9 +185,9 @@ proc route_antennas {rounds} {
   }
 }
 
-# The ECO's routing: the changed nets lose their wires and get new guides by the incremental
-# global route, the detailed router routes them around the wires that stay, and the antenna
-# rounds follow, as in the first pass
+# The ECO's routing: the changed nets lose their wires and get new guides from the global
+# router, the detailed router routes them around the wires that stay, and the antenna rounds
+# follow, as in the first pass
 proc eco_route {changed connections} {
   set rerouted {}
   foreach inst $changed {
@@ -114,17 +213,32 @@ proc eco_route {changed connections} {
     }
   }
 
+  # The global router routes only the nets without wires, and counts the others' wires as
+  # used. Its incremental mode sent a rerouted input of bank 3 (net9210, from its resized
+  # driver) 338 um outside its pins' box with 0.40 pF of wire in every ECO trial that used it
+  # (part_eco_4a, 4c, 4e, 4f), with or without the layer adjustments and with 231 or 28 nets
+  # rerouted; the full router gave the 28 nets of part_eco_4g their direct routes with no
+  # congested gcell. Its overflow is reported rather than stopped on, since the detailed
+  # router's markers and the detours after it are what the stage answers for.
   global_connect
-  global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/eco_congestion.rpt
-  set overflow [overflow_count $::report_dir/eco_congestion.rpt]
-  if {$overflow} {
-    error "incremental global routing in the ECO left $overflow congested gcells"
-  }
+  file delete $::report_dir/eco_congestion.rpt
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $::report_dir/eco_congestion.rpt
+  set ::eco_overflow [overflow_count $::report_dir/eco_congestion.rpt]
+  puts "ECO: global routing of the rerouted nets left $::eco_overflow congested gcells"
   filler_placement $::fill_cells
   global_connect
   route_detailed
   route_antennas 2
   global_connect
+  set out [open $::report_dir/eco_detours.txt w]
+  set ::detour_count 0
+  foreach entry [detoured_nets [dict keys $rerouted] 50] {
+    incr ::detour_count
+    puts $out [format "%s %.1f um outside its pins' box" {*}$entry]
+    puts [format "ECO: %s rerouted %.1f um outside its pins' box" {*}$entry]
+  }
+  close $out
 }
 
 if {$step eq "global"} {
@@ -200,10 +314,12 @@ if {$step eq "global"} {
   # ECO's own routing moves some wires.
   set eco_setup_margin 0.1
   set bank_output_share 0.9
+  set bank_input_share 0.8
   set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [sta::worst_slack -min -scene slow] >= 0
     && [sta::worst_slack -max -scene fast] >= 0 && [sta::worst_slack -min -scene fast] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && [llength [heavy_bank_outputs $bank_output_share]] == 0
+    && [llength [slow_bank_inputs $bank_input_share]] == 0
     && [drc_count $report_dir/route_drc.rpt] == 0}]
   set block [ord::get_db_block]
   if {$met} {
@@ -224,14 +340,13 @@ if {$step eq "global"} {
   }
   set connections [net_connections]
 
-  # The repair's changes are routed incrementally: the global router starts from the routed
-  # level, only the nets of new, resized, swapped or moved cells lose their wires and get new
-  # guides, and the detailed router keeps every other wire. Earlier ECOs removed every wire and
+  # The repair's changes are routed incrementally: only the nets of new, resized, swapped or
+  # moved cells and the nets whose pins changed lose their wires and get new guides, and the
+  # detailed router keeps every other wire. Earlier ECOs removed every wire and
   # routed the whole level again: an untouched net of the partition came back 300 um longer,
   # and the top's clock wires moved (0.8 ns of slew at an SRAM clock pin in top_route_2).
   global_connect
   routing_adjustments
-  global_route -start_incremental
   read_parasitics $build_dir/route.spef
   puts [format "ECO: repair from setup %.3f ns at slow, hold %.3f ns at fast" \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
@@ -245,6 +360,7 @@ if {$step eq "global"} {
   if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
     repair_timing_free $test_controls -hold -hold_margin 0.05
   }
+  strengthen_bank_inputs $bank_input_share
 
   # Unchanged cells stay where they are while the new and resized ones are legalized
   set changed {}
@@ -276,6 +392,20 @@ if {$step eq "global"} {
     }
   }
 
+  # A cell that kept its master and place and only changed a net (a bank whose output now
+  # drives a buffer) loses only the wires of the nets whose pins changed, which eco_route finds
+  # by the connections. Taking all its nets rerouted every pin net of each buffered bank: 231
+  # nets for 12 changed cells in ECO trial part_eco_4a, against 28 for 10 with this rule.
+  set moved {}
+  foreach inst $changed {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+        || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      lappend moved $inst
+    }
+  }
+  set changed $moved
+
   set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   eco_route $changed $connections
   check_placement -verbose
@@ -286,7 +416,10 @@ if {$step eq "global"} {
   write_spef $build_dir/eco.spef
   read_parasitics $build_dir/eco.spef
   report_closure eco [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets \
-    eco_cells [llength $changed]]
+    eco_cells [llength $changed] \
+    eco_overflow_gcells $::eco_overflow detoured_nets $::detour_count \
+    bank_inputs_over_share [llength [slow_bank_inputs $bank_input_share]] \
+    bank_outputs_over_share [llength [heavy_bank_outputs $bank_output_share]]]
 } else {
   load_stage grt
   set_propagated_clock [all_clocks]
