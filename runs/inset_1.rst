@@ -71,8 +71,11 @@ own routing had lengthened::
 
    fail slew/func/slow_1p08V_125C: 1 pins over; worst g_bank[3].u_sram.u_macro/A_DIN[2] 0.5977 ns (at most 0.5952)
 
-Its driver is a sg13g2_buf_1 160 um away, whose net was among the 217 that the ECO rerouted
-(0.551 ns at that pin's neighbour before the ECO). A second attempt (part_eco_3b, not
+Its driver is a sg13g2_buf_1 160 um away. The ECO did not reroute that net: in the ECO's
+database it still has the first pass's 12 guide boxes, and the flow reads 0.5393 ns at the pin
+before and after the ECO. Sign-off's slow-corner extraction reads this net's slew 10.8% above
+the flow's, and the flow's own slew check had passed it at 91% of the limit. (An earlier
+version of this record said the ECO had rerouted it; the guides above show otherwise.) A second attempt (part_eco_3b, not
 committed) also ran repair_design with the partition's margins on the routed database: it
 buffered 53 long wires and changed 155 cells on 589 nets, and the reroute left setup at
 -1.342 ns. It was dropped, and the committed ECO stage is the first attempt's. The bank input's
@@ -88,9 +91,49 @@ driver to the new buffer::
    fail slew/func/slow_1p08V_125C: 2 pins over; worst macro_diode_76/A 2.637 ns (at most 2.507), bank_input_011598/A 2.637 ns (at most 2.507)
 
 The buffer sits beside the bank pin as intended (461.28, 211.68), so the 388.8 fF comes from
-the rerouted net between it and its sg13g2_buf_1 driver 190 um away, which was not analysed
-further in this run. The next attempt should size the driver of such a net and keep its
-route, rather than add a cell whose reroute the ECO does not control.
+the rerouted net between it and its sg13g2_buf_1 driver 190 um away. The trials below show
+why: the ECO's incremental global route sends that net round the partition.
+
+Partition ECO trials 4a to 4g
+-----------------------------
+
+Each trial ran the partition's ECO stage (flow/ftr_part/route.tcl, ROUTE_STEP=eco) on
+part_route_9's routed database (sha256 of route.odb starting c5c89f31) in a build folder of
+its own, at 7 or 8 threads. Every one of them strengthened the drivers of the bank inputs above
+80% of the 0.5952 ns limit in the flow's reading, in place (A_DIN[0] and A_DIN[2] of bank 3
+from sg13g2_buf_1 to buf_4, A_BIST_REN from buf_1 to buf_4, bank 3's A_BIST_EN and bank 0's
+A_DIN[21] registers from sg13g2_sdfrbpq_1 to _2), beside the five bank-output buffers of 3a.
+The detour count is of rerouted nets whose wire leaves its pins' bounding box by over 50 um,
+the check the ECO stage now reports (eco_detours.txt); on trial 4a's database it names
+net9210 (338.5 um) and bank 3's bist_dout[15] (116.9 um).
+
+=====  ============================================  =====  ==========================================
+trial  change from the one before                    nets   result
+=====  ============================================  =====  ==========================================
+4a     drivers strengthened, incremental global      231    net9210 338.5 um outside its pins' box,
+       route as in 3a                                       0.40 pF of wire, 1.745 ns at A_DIN[2]
+                                                            with a buf_4; setup +0.172 ns
+4b     4a with a setup target of 0.2 ns              238    detailed routing stopped: DRT-0352,
+                                                            input route guides congested
+4c     4a without the first pass's layer             231    the same two detours, to the um
+       adjustments in the ECO
+4d     4c, then a second, full global route with     231    4 gcells over by one Metal3 track beside
+       the adjustments                                      bank 3's pins; stopped by the flow's
+                                                            overflow check
+4e     4c, and a bank that only had an output        28     the same two detours
+       reconnected keeps its other nets' wires
+4f     4e with the layer adjustments                 28     the same two detours
+4g     4f with one full global route of the          28     no congested gcell, no marker, no detour,
+       nets without wires, no incremental mode              setup +0.170 ns, hold +0.059 ns (fast),
+                                                            no bank pin over its share
+=====  ============================================  =====  ==========================================
+
+The detour came from the incremental global router: its guides for net9210 covered x = 0 to
+626 um and y = 187 to 583 um (112 boxes), against the first pass's 12 boxes between the driver
+and the pin. In 3a the banks with a buffered output counted as changed cells, so every pin net
+of banks 1 and 3 lost its wire (231 nets for 12 changed cells); with the new rule only nets
+whose pins changed do. Trial 4g's code is the committed ECO stage (commit 8c0153a), and its
+database went through the finishing stage and the partition's sign-off below.
 
 Top (top_route_14)
 ------------------
