@@ -551,9 +551,11 @@ Known limitations
   west and east edges, and the active and implant layers up to 0.18 um below the south edge,
   from the standard cells of the edge rows. The LEF does not show these layers, so the
   neighbours keep the kit's well spacing from those edges. The flow since release 1.1 insets
-  the rows of both levels from their outlines (specification, "Core inset"), and a development
-  build of it passes the outline check (checks/outline.py) on the partition and the top (run
-  record "Core inset 1"); this item stays until release 1.2's release run has passed.
+  the rows of both levels from their outlines (specification, "Core inset"), and its
+  development build and clean run 7 pass the outline check (checks/outline.py) on the
+  partition, the top and the merged top (run records "Core inset 1" and "Clean run 7"). Clean
+  run 7 is not a release (its flat timing check failed), so this item stays until release
+  1.2's release run has passed.
 - The hand-off views of release 1.1 hold the top's Liberty of mode func only; mbist has the same
   port budgets, and shift is timed with the SDC views and the netlist. The hand-off scripts
   since release 1.1 also write the shift mode's Liberty (Hand-off views, "Timing each mode").

@@ -76,6 +76,24 @@ top_route_14    ftr_top   e2d87d8  global route  -0.217    -0.446    +0.051     
 top_route_14    ftr_top   e2d87d8  detailed      -0.256    -0.623    -0.028     n/a       0    379,903
 top_route_14    ftr_top   e2d87d8  ECO           +0.113    0         +0.068     n/a       0    381,332
 top_route_14    ftr_top   e2d87d8  ECO 2         +0.176    0         +0.068     n/a       0    381,361
+part_eco_4a     ftr_part  dev      ECO           +0.172    0         +0.055     n/a       0    340,614
+part_eco_4b     ftr_part  dev      ECO           n/a       n/a       n/a        n/a       n/a  n/a
+part_eco_4c     ftr_part  dev      ECO           +0.172    0         +0.055     n/a       0    340,614
+part_eco_4d     ftr_part  dev      ECO           n/a       n/a       n/a        4         n/a  n/a
+part_eco_4e     ftr_part  dev      ECO           +0.172    0         +0.054     n/a       0    340,614
+part_eco_4f     ftr_part  dev      ECO           +0.172    0         +0.054     n/a       0    340,614
+part_eco_4g     ftr_part  dev      ECO           +0.170    0         +0.059     0         0    340,614
+part_route_10   ftr_part  8c0153a  placement     +0.343    0         -0.235     n/a       n/a  313,570
+part_route_10   ftr_part  8c0153a  global route  +0.136    0         +0.049     0         n/a  340,516
+part_route_10   ftr_part  8c0153a  detailed      +0.157    0         +0.065     n/a       0    340,516
+part_route_10   ftr_part  8c0153a  ECO           +0.170    0         +0.059     0         0    340,614
+top_route_15    ftr_top   8c0153a  placement     -0.870    -11.59    -0.291     n/a       n/a  347,746
+top_route_15    ftr_top   8c0153a  global route  -0.674    -12.80    +0.051     0         n/a  387,543
+top_route_15    ftr_top   8c0153a  detailed      -0.300    -1.903    +0.027     n/a       0    387,543
+top_route_15    ftr_top   8c0153a  ECO           -0.430    -3.161    +0.048     n/a       0    388,877
+top_route_15    ftr_top   8c0153a  ECO 2         +0.134    0         +0.063     n/a       0    389,280
+top_eco_2a      ftr_top   dev      ECO           -0.041    -0.041    -0.020     0         0    388,877
+top_eco_2a      ftr_top   dev      ECO 2         +0.195    0         -0.047     0         0    390,923
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -130,3 +148,13 @@ its earlier placements with it are in that record's table. part_eco_3a is the EC
 output buffering on part_route_9's route, before the commit that adds it ("dev"); part_eco_3b
 added repair with margins to it and was dropped; part_eco_3c added buffers at the bank inputs,
 failed sign-off's electrical check and was reverted. The top was built on part_route_9's views.
+
+part_eco_4a to 4g are trials of the partition's ECO stage on part_route_9's routed database in
+build folders of their own (inset_1.rst): 4b stopped in detailed routing (DRT-0352) and 4d at
+the flow's overflow check; 4a, 4c, 4e and 4f routed bank 3's A_DIN[2] round the partition, and
+4g, whose code is commit 8c0153a, did not. Its overflow column counts congested gcells of the
+ECO's own global route. part_route_10 and top_route_15 are clean run 7 (clean_7.rst, 132
+minutes, commit 8c0153a): both levels gave SIGNOFF PASS, and the own flat timing check failed
+on the flat skew (1.029 ns) and on 1 ps of flat hold. part_route_10's routed database is the
+same file as part_route_9's. top_eco_2a is a trial of the partition's ECO routing on
+top_route_15's routed database, not committed, neither finished nor signed off.

@@ -132,8 +132,13 @@ The detour came from the incremental global router: its guides for net9210 cover
 626 um and y = 187 to 583 um (112 boxes), against the first pass's 12 boxes between the driver
 and the pin. In 3a the banks with a buffered output counted as changed cells, so every pin net
 of banks 1 and 3 lost its wire (231 nets for 12 changed cells); with the new rule only nets
-whose pins changed do. Trial 4g's code is the committed ECO stage (commit 8c0153a), and its
-database went through the finishing stage and the partition's sign-off below.
+whose pins changed do. Trial 4g's code is the committed ECO stage (commit 8c0153a). Its
+database went through the finishing stage and the partition's sign-off, without recording: 30
+checks passed, ``electrical`` among them (worst slew 0.4577 ns at bank 3's A_BIST_WEN, worst
+capacitance 54.89 fF at bank 1's A_DOUT[15]), with setup +0.1713 ns and hold +0.0589 ns. Only
+``record`` failed, against release 1.1's row in runs/signoff.csv (1,392 excepted endpoints
+against 1,404, from the overrun change's RTL). Clean run 7 (clean_7.rst) then rebuilt the same
+partition from a fresh clone and signed it off.
 
 Top (top_route_14)
 ------------------
@@ -202,9 +207,9 @@ passes. Both are listed as open in the README until the release run.
 Not run or not settled here
 ---------------------------
 
-- The partition's sign-off after the committed ECO (part_eco_3a) fails on one bank input's
-  slew (above), so ``make signoff`` at this commit ends with exit status 2. The top's runs were
-  built on part_route_9's views, before the ECO.
-- runs/signoff.csv keeps release 1.1's rows: the development run's figures are in this record.
-- No clean run: release 1.2 is built from a fresh clone of a named commit, with its release run
-  and hand-off, in a later run.
+- The partition's sign-off after the ECO of part_eco_3a failed on one bank input's slew
+  (above); the ECO of part_eco_4g, committed in 8c0153a, passes it. The top's runs here were
+  built on part_route_9's views, before any ECO; clean run 7 built the top on part_eco_4g's.
+- runs/signoff.csv kept release 1.1's rows during these runs; clean run 7 recorded its own.
+- No release: clean run 7 (clean_7.rst) failed the own flat timing check, so release 1.2 has
+  no release run and no hand-off yet.

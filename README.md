@@ -14,17 +14,21 @@ flow/gds_picture.py.
 
 ## Status
 
-**Release 1.2 is in development on main and not signed off.** Main carries release 1.1's
+**Release 1.2 is in development on main and not released.** Main carries release 1.1's
 function in rtl/ and tb/ (runs/rtl_after_freeze.rst), so the functional-ECO stage has left
 `make signoff`, and the core inset of both levels, which keeps every shape inside each level's
-outline (specification, "Core inset"; runs/inset_1.rst). In the development runs of that record
-the top (top_route_14, on the inset partition's views) passed every sign-off check but
-`levels`, with setup +0.176 ns and hold +0.068 ns, and every own check, the new outline check
-on the partition, the top and the merged top among them. The partition (part_route_9) failed
-sign-off's `electrical` check: first a bank output at 64.73 fF of 64, which the partition's ECO
-stage now buffers, and after that ECO a bank input's slew at 0.5977 ns of 0.5952 ns, which is
-open. `make signoff` at this commit therefore fails. The figures and tables below are release
-1.1's, from clean run 6.
+outline (specification, "Core inset"; runs/inset_1.rst). Clean run 7 (runs/clean_7.rst), one
+`make signoff THREADS=8` from a fresh clone of commit 8c0153a with an empty build folder (132
+minutes), gave **SIGNOFF PASS at both levels** with the lock compared (partition setup +0.171
+ns and hold +0.059 ns, top +0.134 and +0.063 ns), and the stricter antenna deck, the netlist
+simulations and every own check but one passed, the outline check on the partition, the top
+and the merged top among them. The own flat timing check **failed**: the flat clock skew over
+both levels' registers reads 1.029 ns at slow against the specification's 0.8 ns, and one top
+path reads -0.001 ns of hold at fast, because the top's clock tree came out wider than in the
+development runs (its own register skew 0.717 ns after routing against 0.403 ns). So
+`make signoff` at that commit fails, release 1.2 has no release run, hand-off or tag, and the
+figures and tables below are release 1.1's, from clean run 6. runs/signoff.csv holds clean run
+7's record.
 
 Release 1.1 is the latest release. Both its levels and its functional ECO are **signed off** at the sign-off command's
 targets. One `make signoff THREADS=8` from a fresh clone of commit 5ed03c9 with an empty build
@@ -118,13 +122,13 @@ both levels and of the ECO in clean run 6. Coverage is 98.8% of lines and 96.0% 
 99.6% and 99.0% in the partition; the mutant bars pass at both levels, with one survivor each
 (runs/mutants_1.rst).
 
-Open for release 1.2: the partition's sign-off (one bank input's slew after its ECO), its
-setup margin (+0.157 ns against release 1.1's +0.189 ns), the top's worst capacitance (55.47 fF
-against 42.20 fF), the clean run from a fresh clone with its release runs and hand-off, and the
-integration notes' outline and clearance figures, which follow the release run. Open for
-release 1.1: nothing of the requirements. doc/integration.rst takes its figures from clean run 4 and
-its hand-off views, apart from a few that name the earlier layout top_route_6 (the pins were
-measured there and are the same in top_route_11's LEF).
+Open for release 1.2: the flat clock skew (1.029 ns against 0.8 ns) and the 1 ps of flat hold
+that clean run 7's top left, then a clean run that passes every step, its release runs, the
+hand-off views from its databases, the tag, and the integration notes' outline and clearance
+figures, which follow the release run. Open for release 1.1: nothing of the requirements.
+doc/integration.rst takes its figures from clean run 4 and its hand-off views, apart from a
+few that name the earlier layout top_route_6 (the pins were measured there and are the same in
+top_route_11's LEF).
 
 Known weaknesses:
 
@@ -154,7 +158,14 @@ Known weaknesses:
   share (68.9% in clean run 3), after the ECO upsized 112 of its registers; it passes, and was
   not analysed further (runs/clean_4.rst).
 - Each ECO round routes the clock trunks and every net of a new, resized or moved cell again;
-  the first round of clean run 4 rerouted 1,758 nets for 564 cells (runs/top_eco_1.rst).
+  the first round of clean run 4 rerouted 1,758 nets for 564 cells (runs/top_eco_1.rst). The
+  top's ECO still uses the incremental global route, which sent 66 rerouted nets over 100 um
+  beyond their pins in clean run 7's first round (setup from -0.300 to -0.430 ns, recovered to
+  +0.134 ns by the second); the partition's ECO no longer uses it (runs/inset_1.rst).
+- The top's clock tree moves with the partition's views: the same scripts gave the top's
+  registers 0.403 ns of skew after routing on part_route_9's views and 0.717 ns on
+  part_eco_4g's, where the clk_regs branch's first buffers landed north of the mask SRAM and
+  its root south of it (runs/clean_7.rst). No stage of the flow bounds the flat skew.
 
 The requirements describe the SRAMs as ping-ponged between stages. The design keeps the
 alternation between bank classes but runs the stages in place, because a whole-grid ping-pong
