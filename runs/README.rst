@@ -94,6 +94,11 @@ top_route_15    ftr_top   8c0153a  ECO           -0.430    -3.161    +0.048     
 top_route_15    ftr_top   8c0153a  ECO 2         +0.134    0         +0.063     n/a       0    389,280
 top_eco_2a      ftr_top   dev      ECO           -0.041    -0.041    -0.020     0         0    388,877
 top_eco_2a      ftr_top   dev      ECO 2         +0.195    0         -0.047     0         0    390,923
+top_route_16    ftr_top   dev      global route  +0.142    0         +0.038     0         n/a  380,130
+top_route_16    ftr_top   dev      detailed      +0.288    0         +0.038     n/a       0    380,130
+top_route_16    ftr_top   dev      ECO           -0.615    -8.134    +0.078     n/a       0    382,091
+top_route_16    ftr_top   dev      ECO 2         +0.011    0         +0.078     n/a       0    382,151
+top_eco_2b      ftr_top   dev      ECO           -1.238    -29.43    +0.055     0         0    382,091
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -158,3 +163,10 @@ minutes, commit 8c0153a): both levels gave SIGNOFF PASS, and the own flat timing
 on the flat skew (1.029 ns) and on 1 ps of flat hold. part_route_10's routed database is the
 same file as part_route_9's. top_eco_2a is a trial of the partition's ECO routing on
 top_route_15's routed database, not committed, neither finished nor signed off.
+
+top_route_16 is a development top in a separate clone of 541e82f with the register tree's root
+moved beside its first buffer (top_tree_1.rst, commit after 541e82f), on clean run 7's
+partition and placed top; its flat check passes at 0.661 ns of skew. top_eco_2b is the
+partition's ECO routing tried on top_route_16's route: its first round read -1.238 ns and its
+second stopped with a segmentation fault in the global router's callback during a resize; not
+committed.

@@ -31,6 +31,36 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 
+# The register tree's root buffer (clkbuf_regs_*) drives only the tree's first buffer, and the
+# builder sets the two side by side (7 um apart in top_route_14). Both want the middle of the
+# top's registers, which lies over the mask SRAM, and legalization puts each on the nearer free
+# row: in top_route_15 the root went south of the SRAM and the first buffer north, 153 um apart
+# round it, with 0.067 pF on the root's output, and the top's registers spread over 0.717 ns
+# after routing against 0.403 ns (the flat skew then read 1.029 ns). The root goes beside its
+# load, on the load's side.
+proc register_roots_beside_loads {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_regs_* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    lassign [$inst getLocation] x y
+    lassign [$load getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) <= [ord::microns_to_dbu 20.0]} continue
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$load_x - $width - [ord::microns_to_dbu 0.96]}] $load_y
+    puts [format "clock root %s moved beside %s, %.1f um" [$inst getName] [$load getName] \
+      [ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]]]
+  }
+}
+register_roots_beside_loads
+
 # The builder's upper levels now and then take a stray register or a distant cluster, whose
 # clock pins then see a slow edge at the end of a long wire (336 ps at typical in top_route_1,
 # against 150). Registers over 200 um from their driver get a buffer at their own centre.
