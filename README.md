@@ -28,7 +28,11 @@ path reads -0.001 ns of hold at fast, because the top's clock tree came out wide
 development runs (its own register skew 0.717 ns after routing against 0.403 ns). So
 `make signoff` at that commit fails, release 1.2 has no release run, hand-off or tag, and the
 figures and tables below are release 1.1's, from clean run 6. runs/signoff.csv holds clean run
-7's record.
+7's record. The commit after it places the register tree's root beside its first buffer, which
+clean run 7's tree had put on the other side of the mask SRAM; a development top with it on
+clean run 7's partition and placement passes the flat check (skew 0.661 ns, hold +0.059 ns),
+but its ECO rounds leave setup at +0.011 ns, below release 1.1's +0.107 ns
+(runs/top_tree_1.rst). No clean run has been made with it.
 
 Release 1.1 is the latest release. Both its levels and its functional ECO are **signed off** at the sign-off command's
 targets. One `make signoff THREADS=8` from a fresh clone of commit 5ed03c9 with an empty build
@@ -123,7 +127,8 @@ both levels and of the ECO in clean run 6. Coverage is 98.8% of lines and 96.0% 
 (runs/mutants_1.rst).
 
 Open for release 1.2: the flat clock skew (1.029 ns against 0.8 ns) and the 1 ps of flat hold
-that clean run 7's top left, then a clean run that passes every step, its release runs, the
+that clean run 7's top left, which the tree change after it clears in a development top, the
+top's setup margin after its ECO rounds in that top (+0.011 ns), then a clean run that passes every step, its release runs, the
 hand-off views from its databases, the tag, and the integration notes' outline and clearance
 figures, which follow the release run. Open for release 1.1: nothing of the requirements.
 doc/integration.rst takes its figures from clean run 4 and its hand-off views, apart from a
@@ -165,7 +170,15 @@ Known weaknesses:
 - The top's clock tree moves with the partition's views: the same scripts gave the top's
   registers 0.403 ns of skew after routing on part_route_9's views and 0.717 ns on
   part_eco_4g's, where the clk_regs branch's first buffers landed north of the mask SRAM and
-  its root south of it (runs/clean_7.rst). No stage of the flow bounds the flat skew.
+  its root south of it (runs/clean_7.rst). The tree stage now puts that root beside its load
+  (runs/top_tree_1.rst), but no stage of the flow bounds the flat skew itself.
+- The top's first ECO round repairs hold with the test controls free and reroutes with the
+  incremental global route; in the development top_route_16 it took setup from +0.288 ns to
+  -0.615 ns, and the second round left +0.011 ns. A full global route of the rerouted nets, as
+  the partition's ECO now uses, read -1.238 ns there and its second round crashed in the
+  global router's callback during a resize (runs/top_tree_1.rst). The partition's ECO runs
+  without the incremental start as well; a repair_timing that resizes there may meet that
+  crash, which no run has shown yet.
 
 The requirements describe the SRAMs as ping-ponged between stages. The design keeps the
 alternation between bank classes but runs the stages in place, because a whole-grid ping-pong
