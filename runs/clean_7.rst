@@ -2,8 +2,8 @@ Clean run 7: make signoff from commit 8c0153a (core inset)
 =========================================================
 
 ``make signoff THREADS=8`` ran in a fresh clone of commit 8c0153a with an empty build folder,
-from 23:08:52 to 01:21:20 UTC (132 minutes) on the machine of 15 cores. The clone sat beside
-the project's shared folder, so the lock was compared at both levels. The commit holds release
+from 23:08:52 to 01:21:20 UTC (132 minutes) on the machine of 15 cores, and the lock was
+compared at both levels. The commit holds release
 1.1's function in rtl/ and tb/, the core inset of both levels and the partition ECO of
 inset_1.rst (trial part_eco_4g). The partition is part_route_10 and the top top_route_15 in
 runs/README.rst. The run is not a release: its make signoff ended with exit status 2, because
@@ -78,7 +78,7 @@ north of the mask SRAM (y = 487.62 to 606.40 um), while the branch's root clkbuf
 stays at y = 472.50 um south of it; in top_route_14 all four sat at y = 472.50 um. The root now
 drives 0.067 pF against 0.009 pF. The two runs differ only in the partition's views (part_eco_4g
 against part_route_9 before its ECO), which moved the top's placement and so the tree. The
-cause of the buffers' placement was not analysed further in this session, and nothing in the
+cause of the buffers' placement was analysed in top_tree_1.rst, and nothing in the
 flow bounds the flat skew: the ECO's useful skew is bounded by the top's own latest register
 only.
 
