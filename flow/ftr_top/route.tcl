@@ -167,6 +167,23 @@ proc pin_hold {pin} {
   return $slack
 }
 
+# Endpoints under a hold margin at the fast corner, with their setup slack at the slow corner,
+# the test controls free
+proc report_hold_endpoints {margin} {
+  with_controls_free $::test_controls {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack] {
+      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    foreach {name slack} $ends {
+      puts [format "ECO: hold %.3f ns, setup %.3f ns at %s" $slack \
+        [get_property [get_pins $name] slack_max] $name]
+    }
+  }
+  puts "ECO: [expr {[llength $ends] / 2}] endpoints under $margin ns of hold"
+}
+
 # Worst hold slack at a corner with the test controls free
 proc eco_worst_hold {scene} {
   with_controls_free $::test_controls {
@@ -293,9 +310,10 @@ proc liberty_capacitance_limits {} {
 # drive strength of their cell. The limit is the Liberty's (300 fF for a size 1, 600 fF for a size
 # 2, and so on), which is what sign-off judges. A routed net changes by up to 90 fF when an ECO
 # round routes it again (0.224 to 0.308 pF on a weight-store bus register between the two rounds
-# replayed on clean run 3's route), so the first round upsizes from 60% of the limit and the
-# second, the last, from 80%.
-proc upsize_overloaded_drivers {fraction} {
+# replayed on clean run 3's route). Both rounds upsize from 80% of the limit: the first did from
+# 60% until release 1.1, which resized about 195 drivers and routed their nets again; the rounds
+# now route again only the nets of changed cells, and the last judges 90%.
+proc overloaded_drivers {fraction} {
   if {![info exists ::capacitance_limits]} {
     set ::capacitance_limits [liberty_capacitance_limits]
   }
@@ -330,11 +348,15 @@ proc upsize_overloaded_drivers {fraction} {
       dict set drivers [get_full_name $cell] $cell
     }
   }
+  return $drivers
+}
+
+proc upsize_overloaded_drivers {fraction} {
   # The database's names keep the escapes of the netlist (g_bank\[0\]), which the timer's
   # full names drop, so each cell is found through the timer: by name, clean run 3's second
   # round found none of the weight store's bus registers and left them at up to 774 fF
   set resized 0
-  dict for {name cell} $drivers {
+  dict for {name cell} [overloaded_drivers $fraction] {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || $inst eq ""} continue
     set master [[$inst getMaster] getName]
@@ -575,12 +597,20 @@ if {$step eq "global"} {
   # on the path from phase_ready into u_phase_out.fill[4]_reg.
   set eco_setup_margin [expr {[env_or ECO_SIZING 0] == 1 ? 0.15 : 0.1}]
   set eco_hold_target 0.05
-  set ::eco_capacitance_limit 0.27
+  #
+  # The capacitance limit is each driver's Liberty limit, as at sign-off, less a tenth: a
+  # design-wide limit of 270 fF, as before, also stood at the strong repeaters (a size 2 has
+  # 600 fF) and at the partitions' output pins, which the partition's view gives no limit and
+  # sign-off, reading the layout flat, does not judge (the driver inside the partition is
+  # judged); in development run top_route_16 the first round then buffered 206 such nets
+  # with buffers sized on no wire, and one buf_1 drove 0.41 pF and took setup to -1.24 ns.
+  set ::eco_capacitance_limit 1000.0
   set_max_capacitance $::eco_capacitance_limit [current_design]
+  set overloaded [dict size [overloaded_drivers 0.9]]
+  puts "ECO: $overloaded drivers over 90% of their capacitance limit or with a slew miss"
   set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [eco_worst_hold slow] >= $eco_hold_target
     && [sta::worst_slack -max -scene fast] >= 0 && [eco_worst_hold fast] >= $eco_hold_target
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
-    && [drc_count $from_drc_report] == 0 && $rebalanced == 0}]
+    && $overloaded == 0 && [drc_count $from_drc_report] == 0 && $rebalanced == 0}]
   set block [ord::get_db_block]
   if {$met} {
     # The database in memory has lost the router's patches to extraction, so the routed
@@ -628,15 +658,29 @@ if {$step eq "global"} {
     repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
   } else {
-    puts "ECO: [upsize_overloaded_drivers 0.6] drivers upsized"
-    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-      set ::repair_design_args {-max_wire_length 1500}
+    puts "ECO: [upsize_overloaded_drivers 0.8] drivers upsized"
+    # Buffering is left to drivers that upsizing could not bring under the limit. The
+    # partitions' output nets stay out of it: their pins have no limit here (above), and the
+    # repair would buffer them for fanout and length on estimates without wires.
+    set left [overloaded_drivers 0.9]
+    if {[dict size $left]} {
+      puts "ECO: [dict size $left] drivers left over the limit after upsizing: [dict keys $left]"
+      set partition_nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects \
+        [get_cells -quiet -filter "ref_name == ftr_part"] -filter "direction == output"]]
+      set_dont_touch $partition_nets
+      set ::repair_design_args {-max_wire_length 1500 -cap_margin 10}
       repair_design_free $test_controls
+      unset_dont_touch $partition_nets
     }
     repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
   }
   if {[eco_worst_hold slow] < $eco_hold_target || [eco_worst_hold fast] < $eco_hold_target} {
-    repair_timing_free $test_controls -hold -hold_margin [expr {$eco_hold_target + 0.03}]
+    report_hold_endpoints [expr {$eco_hold_target + 0.03}]
+    set_dont_use [get_lib_cells sg13g2_dlygate*]
+    repair_timing_free $test_controls -hold -hold_margin [expr {$eco_hold_target + 0.03}] \
+      -setup_margin $eco_setup_margin
+    unset_dont_use [get_lib_cells sg13g2_dlygate*]
+    report_hold_endpoints [expr {$eco_hold_target + 0.03}]
   }
   puts [format "ECO: after repair setup %.3f ns at slow, hold %.3f ns at fast with the test controls free" \
     [sta::worst_slack -max -scene slow] [eco_worst_hold fast]]
