@@ -99,6 +99,9 @@ top_route_16    ftr_top   dev      detailed      +0.288    0         +0.038     
 top_route_16    ftr_top   dev      ECO           -0.615    -8.134    +0.078     n/a       0    382,091
 top_route_16    ftr_top   dev      ECO 2         +0.011    0         +0.078     n/a       0    382,151
 top_eco_2b      ftr_top   dev      ECO           -1.238    -29.43    +0.055     0         0    382,091
+top_eco_3a      ftr_top   dev      ECO           +0.232    0         +0.079     n/a       0    381,093
+top_eco_3b      ftr_top   6b42d66  ECO           +0.260    0         +0.026     n/a       0    380,728
+top_eco_3b      ftr_top   6b42d66  ECO 2         +0.260    0         +0.080     n/a       0    380,775
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -170,3 +173,8 @@ partition and placed top; its flat check passes at 0.661 ns of skew. top_eco_2b 
 partition's ECO routing tried on top_route_16's route: its first round read -1.238 ns and its
 second stopped with a segmentation fault in the global router's callback during a resize; not
 committed.
+
+top_eco_3a and top_eco_3b are the top's ECO rounds with capacitance judged against each
+driver's Liberty limit, on top_route_16's route in build folders of their own (top_eco_2.rst);
+3b is commit 6b42d66, and sign-off's timing checks on its finished top read setup +0.2597 ns
+and hold +0.0801 ns. 3a's second round stopped on a script edited during the run.
