@@ -393,4 +393,7 @@ It found fine: every signal pin of both levels and the TDO flop's place equal re
 the track grids are unchanged, cells stop 0.18 um inside the side edges, the top's channel
 rows end 2.40 um from every partition edge as before, and the channels stay 35.04 um. It did
 not run DRC, LVS, IR or EM, nor judge abutment by a DRC run with a neighbour placed beside the
-block.
+block. Release 1.2's run, clean run 8 (run record "Clean run 8"), is the run that the last
+column names for F2 to F4: sign-off's slack passed in every mode at both levels, the outline
+check passed on the partition, the top and the merged top, and the integration notes' edge
+clearances are its table.

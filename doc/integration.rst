@@ -31,22 +31,79 @@ run record) reads setup +0.107 ns at slow and
 hold +0.065 ns at fast, against +0.108 and +0.068 ns for top_route_11, with the same IR drop,
 power within 0.01 mW and the same supply EM maxima; the flat skew at slow is 0.609 ns.
 
+Release 1.2 keeps release 1.1's function (now in the RTL), outline, ports and pins, and insets
+the rows of both levels from their outlines (specification, "Core inset"), so that every shape
+of the partition and of the top lies inside its outline and the LEF of each level has its
+outline as SIZE with every obstruction inside it. Its layout is new: clean run 8 of
+``make signoff`` (commit 6b42d66, run record "Clean run 8") built the partition of run
+part_route_11 and the top of run top_route_17 and gave SIGNOFF PASS at both levels, and its
+hand-off views are built from those databases. ``make handoff-check`` compares the top's LEF
+with a pin table of release 1.1's LEF (flow/handoff/ftr_top_pins_release_1_1.csv): names,
+layers, shapes and sides are the same. The Outline section, its edge clearances and Layers over
+the block describe release 1.2. The clock, port-budget, scan and supply figures further below
+name the run they come from; where that is release 1.0's top_route_11, they were not measured
+again on release 1.2, whose setup, hold, flat clock, IR, power and EM figures are in its run
+record.
+
 
 Outline
 =======
 
-The outline is fixed at 304 rows of 3.78 um on the 0.48 um site (CoreSite). The lower 289 rows
-are the core. The upper 15 rows are the north margin, which holds the supply pins and their
-collectors and has no rows. Coordinates are in um from the block's south-west corner, with the
-block placed in R0.
+The outline is fixed at 304 rows of 3.78 um on the 0.48 um site (CoreSite). The lower 289 row
+heights are the core. The upper 15 are the north margin, which holds the supply pins and their
+collectors and has no rows. Since release 1.2 the top's cell rows start one row above the south
+edge and one site in from the west and east edges (specification, "Core inset"); the
+partitions and the weight SRAM on the south edge stay flush with the outline. Coordinates are
+in um from the block's south-west corner, with the block placed in R0.
 
 ==========================  ==============================================
 width                       4,596.48 um (9,576 sites)
 height                      1,149.12 um (304 rows)
 area                        5.282 mm2
-core                        y = 0 to 1,092.42 um (289 rows)
+core                        y = 0 to 1,092.42 um (289 row heights)
+cell rows                   288, y = 3.78 to 1,092.42 um, x = 0.48 to 4,596.00 um
+                            (release 1.1: 289 from y = 0, over the full width)
+partition cell rows         287, y = 3.78 to 1,088.64 um, x = 0.48 to 842.88 um
+                            of its 843.36 by 1,092.42 um outline
 north margin                y = 1,092.42 to 1,149.12 um (15 rows, 56.70 um)
 ==========================  ==============================================
+
+Edge clearances
+---------------
+
+The outline check (checks/outline.py) of release 1.2's merged GDS (clean run 8) finds no shape
+of any layer outside the outline, and gives each mask layer's nearest shape's distance from each
+edge, in um:
+
+============  =========  =========  =========  =========
+layer         west       east       south      north
+============  =========  =========  =========  =========
+Activ         0.480      0.310      0.240      56.550
+GatPoly       0.640      0.610      1.115      57.120
+Cont          0.640      0.320      0.310      56.620
+Metal1        0.480      0.060      0.285      56.480
+Metal2        0.375      0.105      0          0
+pSD           0.410      0.410      0.210      56.880
+Via1          1.345      0.110      0.295      56.605
+Via2          0.385      0.110      0.745      0.745
+Metal3        0          0          0.315      0.315
+NWell         0.240      0          0          56.310
+Via3          0.385      2.305      0.325      0.325
+Metal4        0.380      2.300      0          0
+Via4          0.865      4.370      3.685      0.325
+Metal5        0.815      0          3.470      0.320
+TopVia1       1.250      1.240      3.570      1.170
+TopMetal1     0          0          3.150      0
+============  =========  =========  =========  =========
+
+A neighbour keeps from each edge the kit's spacing rule of each layer less the distance in the
+table. Where it is 0 a shape touches the edge, and the neighbour keeps the full rule: the signal
+pins on Metal2 at the north and south edges and on Metal3 at the west edge, the SRAMs' NWell,
+Metal3 pins and Metal4 supply pins where an SRAM or a partition is flush with the outline (east,
+south and north), the Metal5 straps of P3's bank grid at the east edge, and the north margin's
+TopMetal1 supply pins and collectors (north, and both ends of the strip). The SRAM (25/0) and
+DigiBnd (16/0) marker layers of the SRAMs and partitions also reach the east and south edges.
+The check's full table, text and marker layers included, is in the run record of clean run 8.
 
 The regions run from the south edge to the top of the core. The partitions' positions below
 were read from the routed database of top_route_6, and the floorplan check of clean run 4 reads
@@ -180,7 +237,8 @@ Layers over the block
 =====================
 
 Metal1 to TopMetal1 are the block's. The LEF obstructs each of them over the whole outline and
-0.63 um beyond its south edge (see Known limitations). TopMetal2 is the chip's. The block draws
+nowhere beyond it (in releases 1.0 and 1.1 the obstruction reached 0.63 um below the south
+edge, where the grid's shapes did). TopMetal2 is the chip's. The block draws
 none (the merged GDS of top_route_6 holds no TopMetal2 or TopVia2 shape), so the chip may run
 its rails and signals on TopMetal2 anywhere over the block, and TopMetal2 density over the block
 is the chip's to meet. The obstruction covers the pins as well. A signal pin is reached from
@@ -544,21 +602,16 @@ view therefore serves mbist, and the hand-off has no mbist Liberty.
 Known limitations
 =================
 
-- The top's TopMetal1 VSS straps and their via stacks onto the south edge's VSS rail reach
-  0.63 um below the south edge, and its Metal1 rails 0.22 um. The LEF's obstruction therefore
-  runs from y = -0.63 um, and the chip leaves 0.63 um free below the south edge on Metal1 to
-  TopMetal1. In the merged GDS of top_route_6, NWell and pSD also reach up to 0.24 um beyond the
-  west and east edges, and the active and implant layers up to 0.18 um below the south edge,
-  from the standard cells of the edge rows. The LEF does not show these layers, so the
-  neighbours keep the kit's well spacing from those edges. The flow since release 1.1 insets
-  the rows of both levels from their outlines (specification, "Core inset"), and its
-  development build and clean run 7 pass the outline check (checks/outline.py) on the
-  partition, the top and the merged top (run records "Core inset 1" and "Clean run 7"). Clean
-  run 7 is not a release (its flat timing check failed), so this item stays until release
-  1.2's release run has passed.
-- The hand-off views of release 1.1 hold the top's Liberty of mode func only; mbist has the same
-  port budgets, and shift is timed with the SDC views and the netlist. The hand-off scripts
-  since release 1.1 also write the shift mode's Liberty (Hand-off views, "Timing each mode").
+- Releases 1.0 and 1.1 put shapes outside the outline: the top's TopMetal1 VSS straps and
+  their via stacks onto the south edge's rail reached 0.63 um below the south edge, its Metal1
+  rails 0.22 um, NWell and pSD 0.24 um beyond the west and east edges and the active and
+  implant layers 0.18 um below the south edge, and their LEF's obstruction began at
+  y = -0.63 um. A chip that still uses one of them keeps that strip free. Release 1.2 has no
+  such shape (Edge clearances).
+- The hand-off views of release 1.1 held the top's Liberty of mode func only, and shift was
+  timed with the SDC views and the netlist. Release 1.2's hand-off holds the shift mode's
+  Liberty at each corner as well (Hand-off views, "Timing each mode"); mbist has func's port
+  budgets and takes the func view.
 - The Liberty views were written with no driving cell on the clock ports. With sg13g2_buf_4 on
   clk, as in the SDC, every arc from clk moves by 0.051 ns at slow in top_route_6.
 - The SDC views name internal pins. The port budgets take a register's clock pin as reference

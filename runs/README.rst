@@ -102,6 +102,15 @@ top_eco_2b      ftr_top   dev      ECO           -1.238    -29.43    +0.055     
 top_eco_3a      ftr_top   dev      ECO           +0.232    0         +0.079     n/a       0    381,093
 top_eco_3b      ftr_top   6b42d66  ECO           +0.260    0         +0.026     n/a       0    380,728
 top_eco_3b      ftr_top   6b42d66  ECO 2         +0.260    0         +0.080     n/a       0    380,775
+part_route_11   ftr_part  6b42d66  placement     +0.343    0         -0.235     n/a       n/a  313,570
+part_route_11   ftr_part  6b42d66  global route  +0.136    0         +0.049     0         n/a  340,516
+part_route_11   ftr_part  6b42d66  detailed      +0.157    0         +0.065     n/a       0    340,516
+part_route_11   ftr_part  6b42d66  ECO           +0.170    0         +0.059     0         0    340,614
+top_route_17    ftr_top   6b42d66  placement     -0.870    -11.59    -0.291     n/a       n/a  347,746
+top_route_17    ftr_top   6b42d66  global route  +0.142    0         +0.038     0         n/a  380,130
+top_route_17    ftr_top   6b42d66  detailed      +0.288    0         +0.038     n/a       0    380,130
+top_route_17    ftr_top   6b42d66  ECO           +0.260    0         +0.026     n/a       0    380,728
+top_route_17    ftr_top   6b42d66  ECO 2         +0.260    0         +0.080     n/a       0    380,775
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -178,3 +187,8 @@ top_eco_3a and top_eco_3b are the top's ECO rounds with capacitance judged again
 driver's Liberty limit, on top_route_16's route in build folders of their own (top_eco_2.rst);
 3b is commit 6b42d66, and sign-off's timing checks on its finished top read setup +0.2597 ns
 and hold +0.0801 ns. 3a's second round stopped on a script edited during the run.
+
+part_route_11 and top_route_17 are clean run 8 (clean_8.rst, 129 minutes, commit 6b42d66),
+release 1.2: SIGNOFF PASS at both levels with every own check. part_route_11's databases are
+the same files as part_route_10's, and top_route_17's final database the same file as
+top_eco_3b's.

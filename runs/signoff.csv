@@ -20,19 +20,19 @@ ftr_top,bench_iteration_cycles,15664
 ftr_top,bench_workload_cycles,30249
 ftr_top,bench_workload_end_ns,1.00851e+06
 ftr_top,bench_workload_start_ns,756258
-ftr_top,cell_area_um2,400503
+ftr_top,cell_area_um2,391656
 ftr_top,core_area_um2,5.02024e+06
 ftr_top,die_area_um2,5.28191e+06
 ftr_top,excepted_endpoints,1524
 ftr_top,exceptions,20
-ftr_top,hold_slack_ns,0.062617
+ftr_top,hold_slack_ns,0.080118
 ftr_top,max_delays_ns,8.333
 ftr_top,period_ns,8.333
-ftr_top,power_mw,183.353
-ftr_top,setup_slack_ns,0.133968
+ftr_top,power_mw,182.99
+ftr_top,setup_slack_ns,0.25974
 ftr_top,synth_cells,15503
 ftr_top,timed_endpoints,24527
-ftr_top,wire_length_um,2.57556e+06
+ftr_top,wire_length_um,2.4912e+06
 ftr_top_eco,bench_iteration_cycles,15664
 ftr_top_eco,bench_workload_cycles,30249
 ftr_top_eco,bench_workload_end_ns,1.00851e+06
