@@ -68,6 +68,30 @@ partition cell rows         287, y = 3.78 to 1,088.64 um, x = 0.48 to 842.88 um
 north margin                y = 1,092.42 to 1,149.12 um (15 rows, 56.70 um)
 ==========================  ==============================================
 
+The regions run from the south edge to the top of the core. The partitions' positions below
+were read from the routed database of top_route_6, and the floorplan check of clean run 4 reads
+the same origins and orientations in top_route_11.
+
+==============  =======================  ===========  ==========================================
+region          x (um)                   orientation  contents
+==============  =======================  ===========  ==========================================
+west margin     0 to 30.24                            register port and TAP buffers, TDO flop
+P0              30.24 to 873.60          MY           u_part0
+channel         873.60 to 908.64                      top repeaters
+P1              908.64 to 1,752.00       MY           u_part1
+P1/T channel    1,752.00 to 1,787.04                  top repeaters, north signal pins at its end
+T               1,787.04 to 2,839.68                  top logic, two weight SRAMs, mask SRAM
+T/P2 channel    2,839.68 to 2,874.72                  top repeaters, south signal pins at its end
+P2              2,874.72 to 3,718.08     R0           u_part2
+channel         3,718.08 to 3,753.12                  top repeaters
+P3              3,753.12 to 4,596.48     R0           u_part3
+==============  =======================  ===========  ==========================================
+
+In T the weight SRAMs take x = 1,920.96 to 2,705.44 um along the north edge of the core
+(y = 901.08 to 1,092.42 um) and along the south edge (y = 0 to 191.34 um). The mask SRAM sits
+at x = 2,195.04 to 2,431.84 um, y = 487.62 to 606.40 um.
+
+
 Edge clearances
 ---------------
 
@@ -98,35 +122,13 @@ TopMetal1     0          0          3.150      0
 
 A neighbour keeps from each edge the kit's spacing rule of each layer less the distance in the
 table. Where it is 0 a shape touches the edge, and the neighbour keeps the full rule: the signal
-pins on Metal2 at the north and south edges and on Metal3 at the west edge, the SRAMs' NWell,
+pins on Metal2 at the north and south edges, clk on Metal4 at the north edge and the pins on
+Metal3 at the west edge, the SRAMs' NWell,
 Metal3 pins and Metal4 supply pins where an SRAM or a partition is flush with the outline (east,
 south and north), the Metal5 straps of P3's bank grid at the east edge, and the north margin's
 TopMetal1 supply pins and collectors (north, and both ends of the strip). The SRAM (25/0) and
 DigiBnd (16/0) marker layers of the SRAMs and partitions also reach the east and south edges.
 The check's full table, text and marker layers included, is in the run record of clean run 8.
-
-The regions run from the south edge to the top of the core. The partitions' positions below
-were read from the routed database of top_route_6, and the floorplan check of clean run 4 reads
-the same origins and orientations in top_route_11.
-
-==============  =======================  ===========  ==========================================
-region          x (um)                   orientation  contents
-==============  =======================  ===========  ==========================================
-west margin     0 to 30.24                            register port and TAP buffers, TDO flop
-P0              30.24 to 873.60          MY           u_part0
-channel         873.60 to 908.64                      top repeaters
-P1              908.64 to 1,752.00       MY           u_part1
-P1/T channel    1,752.00 to 1,787.04                  top repeaters, north signal pins at its end
-T               1,787.04 to 2,839.68                  top logic, two weight SRAMs, mask SRAM
-T/P2 channel    2,839.68 to 2,874.72                  top repeaters, south signal pins at its end
-P2              2,874.72 to 3,718.08     R0           u_part2
-channel         3,718.08 to 3,753.12                  top repeaters
-P3              3,753.12 to 4,596.48     R0           u_part3
-==============  =======================  ===========  ==========================================
-
-In T the weight SRAMs take x = 1,920.96 to 2,705.44 um along the north edge of the core
-(y = 901.08 to 1,092.42 um) and along the south edge (y = 0 to 191.34 um). The mask SRAM sits
-at x = 2,195.04 to 2,431.84 um, y = 487.62 to 606.40 um.
 
 
 Pins
