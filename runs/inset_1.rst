@@ -211,5 +211,5 @@ Not run or not settled here
   (above); the ECO of part_eco_4g, committed in 8c0153a, passes it. The top's runs here were
   built on part_route_9's views, before any ECO; clean run 7 built the top on part_eco_4g's.
 - runs/signoff.csv kept release 1.1's rows during these runs; clean run 7 recorded its own.
-- No release: clean run 7 (clean_7.rst) failed the own flat timing check, so release 1.2 has
-  no release run and no hand-off yet.
+- No release: clean run 7 (clean_7.rst) failed the own flat timing check, so release 1.2 had
+  no release run and no hand-off then. Clean run 8 made both (clean_8.rst).
