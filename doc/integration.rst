@@ -10,40 +10,33 @@ It has one supply pair, VDD and VSS, at 1.2 V (1.08 V at the slow corner, 1.32 V
 one), and the SRAMs' array supply is tied to VDD inside the block. The ports, the register map
 and the behaviour at the ports are in the interface specification.
 
-The block is signed off: clean run 4 of ``make signoff`` (commit cf852ef, release 1.0) built the
-top of run top_route_11 on the partition of run part_route_6 and gave SIGNOFF PASS at both levels.
-The clock insertion and skew, the clock pins' capacitances and Liberty arcs, the port budgets'
-remainders, the scan chains, the MBIST sequence's timing, power, IR and EM below come from that
-run and from the hand-off views built on it (runs/handoff_check.rst). The pin positions were
-measured in the routed top of run top_route_6 and compared with top_route_11's LEF, where all 164
-signal pins are the same. Where a figure names top_route_6 or part_eco_2, it comes from that
-earlier layout, its sign-off run (signoff_3) or the hand-off views built from it as a test.
-
-Release 1.1 is release 1.0's layout with a functional ECO in the slope input and the MBIST start
-(run record "Top functional ECO 1"). Its ports, pins, pin order, outline, partitions, clock tree
-and the placement of every released cell but the 28 it removed are those of top_route_11, as
-sign-off's frozen check shows, so the pins, clocks, scan chains and supply figures below hold
-for it. Its hand-off views are built from the ECO's database (``make handoff`` with
-HANDOFF_TOP_DIR=build/ftr_top_eco, HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco and
-HANDOFF_TOP_CONFIG=ftr_top_eco). What differs at the ports is the slope_ready behaviour after an
-overrun (interface specification, "Slope stream"). Its sign-off in clean run 6 (release 1.1's
-run record) reads setup +0.107 ns at slow and
-hold +0.065 ns at fast, against +0.108 and +0.068 ns for top_route_11, with the same IR drop,
-power within 0.01 mW and the same supply EM maxima; the flat skew at slow is 0.609 ns.
+The block is signed off. Release 1.2 (commit 6b42d66) is clean run 8 of ``make signoff``
+(run record "Clean run 8"), which built the partition of run part_route_11 and the top of run
+top_route_17 and gave SIGNOFF PASS at both levels with the locked limits compared. Its hand-off
+views are built from those two databases and from sign-off's runs on them. Unless a figure
+names another run, the figures below come from that run: its sign-off reports, its own checks
+(flat clock timing, supply EM, IR shares, floorplan, outline), its netlist simulations, and the
+hand-off views and their read-back by ``make handoff-check``. A figure that names only
+top_route_6, top_route_11 or part_route_6 comes from an earlier layout or from hand-off views
+built on it as a test, and was not measured again on release 1.2.
 
 Release 1.2 keeps release 1.1's function (now in the RTL), outline, ports and pins, and insets
 the rows of both levels from their outlines (specification, "Core inset"), so that every shape
 of the partition and of the top lies inside its outline and the LEF of each level has its
-outline as SIZE with every obstruction inside it. Its layout is new: clean run 8 of
-``make signoff`` (commit 6b42d66, run record "Clean run 8") built the partition of run
-part_route_11 and the top of run top_route_17 and gave SIGNOFF PASS at both levels, and its
-hand-off views are built from those databases. ``make handoff-check`` compares the top's LEF
+outline as SIZE with every obstruction inside it. ``make handoff-check`` compares the top's LEF
 with a pin table of release 1.1's LEF (flow/handoff/ftr_top_pins_release_1_1.csv): names,
-layers, shapes and sides are the same. The Outline section, its edge clearances and Layers over
-the block describe release 1.2. The clock, port-budget, scan and supply figures further below
-name the run they come from; where that is release 1.0's top_route_11, they were not measured
-again on release 1.2, whose setup, hold, flat clock, IR, power and EM figures are in its run
-record.
+layers, shapes and sides are the same. Against release 1.1, clean run 8 reads setup +0.260 ns
+at slow and hold +0.080 ns at fast at the top (+0.107 and +0.065 ns), a flat skew of 0.668 ns at
+slow (0.609 ns), the same IR drops within 0.012 points and the top's VDD Metal1 EM at 65.2% of
+its share (90.4%); the run record has the whole comparison.
+
+Release 1.0 (commit cf852ef) is clean run 4, the top of run top_route_11 on the partition of run
+part_route_6. Release 1.1 is release 1.0's layout with a functional ECO in the slope input and
+the MBIST start (run record "Top functional ECO 1"), with the ports, pins, outline, partitions
+and clock tree of top_route_11; its hand-off views are built from the ECO's database (``make
+handoff`` with HANDOFF_TOP_DIR=build/ftr_top_eco, HANDOFF_TOP_SIGNOFF=build/signoff/ftr_top_eco
+and HANDOFF_TOP_CONFIG=ftr_top_eco at its tag). What release 1.1 changed at the ports is the
+slope_ready behaviour after an overrun (interface specification, "Slope stream").
 
 
 Outline
@@ -68,9 +61,9 @@ partition cell rows         287, y = 3.78 to 1,088.64 um, x = 0.48 to 842.88 um
 north margin                y = 1,092.42 to 1,149.12 um (15 rows, 56.70 um)
 ==========================  ==============================================
 
-The regions run from the south edge to the top of the core. The partitions' positions below
-were read from the routed database of top_route_6, and the floorplan check of clean run 4 reads
-the same origins and orientations in top_route_11.
+The regions run from the south edge to the top of the core. The floorplan check of clean run 8
+reads the partitions' origins and orientations below, and the SRAMs' positions, in the routed
+database of top_route_17; they are those of releases 1.0 and 1.1.
 
 ==============  =======================  ===========  ==========================================
 region          x (um)                   orientation  contents
@@ -139,10 +132,10 @@ The block has 164 signal pins. Each is a 0.20 um by 0.72 um rectangle at the edg
 pins over the P1/T channel (x = 1,752.00 to 1,787.04 um), the south pins at the T/P2 channel
 (x = 2,839.68 to 2,874.72 um) and the west pins between y = 15.12 and 1,077.30 um. It allows
 Metal2 and Metal4 on the north and south edges and Metal3 and Metal5 on the west edge. In
-top_route_6 every pin landed on Metal2 or Metal3, apart from clk, which the floorplan places on
-Metal4 in the middle of the P1/T channel. The table gives the pin centres along the edge as
-measured in the routed database of top_route_6; every one of the 164 signal pins has the same
-layer and rectangle in the hand-off LEF of top_route_11. The bits of a bus are not in order along the
+top_route_17 every pin lies on Metal2 or Metal3, apart from clk, which the floorplan places on
+Metal4 in the middle of the P1/T channel. The table gives the pin centres along the edge as read
+from the hand-off LEF of top_route_17, whose 164 signal pins have the layers and rectangles of
+release 1.1's pin table (``make handoff-check``). The bits of a bus are not in order along the
 edge, so each bit's position is taken from the LEF.
 
 =====  =====================================  ======  ============================  ===================================
@@ -195,8 +188,8 @@ The VDD pins take y = 1,135.12 to 1,149.12 um and the VSS pins y = 1,137.12 to 1
 The chip's TopMetal2 rails must cross the north edge over these pins and drop TopVia2 arrays over
 each pin's whole width, so a VDD rail is at least 28 um wide and a VSS rail at least 140 um. The
 sign-off IR analysis feeds each pin over its whole shape. A narrower rail or via array therefore
-adds drop that the block's figures do not include. At the workload power of top_route_11
-(182.1 mW, 152 mA a net) each pin carries about 30 mA if the five pins of a net share the
+adds drop that the block's figures do not include. At the workload power of top_route_17
+(182.99 mW, 152.5 mA a net) each pin carries about 30.5 mA if the five pins of a net share the
 current evenly (hand estimate).
 
 Collectors
@@ -216,16 +209,19 @@ VDD strap ends      TopMetal1   48 to 56.70                1,092.42 to 1,101.12
 ==================  ==========  =========================  ============================
 
 The VDD pins join the VDD collector directly. Each VSS pin reaches the VSS collector through
-north-south Metal5 fingers, 8.5 um wide with 1.5 um gaps, which pass under the VDD collector with
-a TopVia1 array at each end. The VSS straps of the core run on into the VSS collector on
-TopMetal1. The VDD straps end below it and cross it on Metal5, with a TopVia1 array at each end.
+north-south Metal5 fingers, at most 8.5 um wide with 1.5 um gaps (5.8 to 8.4 um wide in
+top_route_17, where the span between two crossings is divided evenly), which pass under the VDD
+collector with a TopVia1 array at each end. The VSS straps of the core run on into the VSS
+collector on TopMetal1. The VDD straps end below it and cross it on Metal5, with a TopVia1 array
+at each end.
 From the collectors, TopMetal1 straps run south over T, the channels and the west margin, and
 the partitions take their supply at their own TopMetal1 pins along the north edge of the core.
 
 This margin replaced the one of top_route_6 after that run's own EM check failed. The routed
 database of top_route_6, and the hand-off test views made from it, still carry ten narrower
-pin pairs and a Metal5 VSS collector. top_route_8, top_route_11 and their hand-off views carry the
-five taps.
+pin pairs and a Metal5 VSS collector. top_route_8, top_route_11, top_route_17 and their hand-off
+views carry the five taps. The shapes in the table above were read again in the routed database
+of top_route_17.
 
 Budget
 ------
@@ -241,7 +237,8 @@ Layers over the block
 Metal1 to TopMetal1 are the block's. The LEF obstructs each of them over the whole outline and
 nowhere beyond it (in releases 1.0 and 1.1 the obstruction reached 0.63 um below the south
 edge, where the grid's shapes did). TopMetal2 is the chip's. The block draws
-none (the merged GDS of top_route_6 holds no TopMetal2 or TopVia2 shape), so the chip may run
+none (the outline check of clean run 8 finds no TopMetal2 or TopVia2 shape in the merged GDS of
+top_route_17), so the chip may run
 its rails and signals on TopMetal2 anywhere over the block, and TopMetal2 density over the block
 is the chip's to meet. The obstruction covers the pins as well. A signal pin is reached from
 outside the outline on its own layer, and a supply pin from above through TopVia2.
@@ -257,34 +254,35 @@ Clocks
    * - clock
      - pin
      - frequency
-     - insertion at the pin (top_route_11)
+     - insertion at the pin (top_route_17)
    * - clk
-     - north edge, Metal4, x = 1,769.66 to 1,769.86 um, 0.0156 pF at slow
+     - north edge, Metal4, x = 1,769.66 to 1,769.86 um, 0.0167 pF at slow
      - 120 MHz in func and mbist, 25 MHz in shift
-     - mean 5.055 ns at slow over all 11,632 core registers, with 0.602 ns of skew. At fast,
-       2.148 ns and 0.290 ns.
+     - mean 5.070 ns at slow over all 11,632 core registers, with 0.668 ns of skew. At fast,
+       2.156 ns and 0.329 ns.
    * - reg_clk
-     - west edge, Metal3, y = 606.38 to 606.58 um, 0.1108 pF at slow
+     - west edge, Metal3, y = 606.38 to 606.58 um, 0.1027 pF at slow
      - 25 MHz
-     - 0.79 to 0.84 ns at slow
+     - 0.90 to 1.10 ns at slow
    * - tap_tck
-     - west edge, Metal3, y = 692.06 to 692.26 um, 0.1230 pF at slow
+     - west edge, Metal3, y = 692.06 to 692.26 um, 0.1014 pF at slow
      - 10 MHz
-     - 1.07 to 1.43 ns at slow
+     - 1.12 to 1.62 ns at slow to the rising-edge flops, 1.68 to 1.70 ns to the falling-edge
+       TDO flop
 
 The clk figures come from the project's flat clock check on both levels' netlists and sign-off's
-extraction in clean run 4. The top's own registers see 4.958 to 5.357 ns at slow and the
-partitions' register means lie between 4.946 and 5.104 ns, against a target of 5.1 ns mean and at
-most 0.8 ns of skew. The SRAMs are clocked 0.57 to 0.77 ns ahead of their registers on purpose,
-and the skew
-counts registers only. The reg_clk and tap_tck ranges and the pin capacitances are the clock-tree
-arcs of the hand-off Liberty of top_route_11.
+extraction in clean run 8. The top's own registers see 4.895 to 5.425 ns at slow and the
+partitions' register means lie between 4.964 and 5.081 ns, against a target of 5.1 ns mean and at
+most 0.8 ns of skew. The SRAMs are clocked 0.53 to 0.73 ns ahead of their registers on purpose
+(0.23 to 0.32 ns at fast), and the skew counts registers only. The reg_clk and tap_tck ranges and
+the pin capacitances are the clock-tree arcs and pin capacitances of the hand-off Liberty of
+top_route_17 at slow (at fast: clk 0.0161 pF, reg_clk 0.0866 pF, tap_tck 0.0855 pF).
 
 The port budgets below assume that the chip brings clk to the pin early enough for the block's
-mean register arrival (5.055 ns after the pin at slow in top_route_11) to coincide with the clock
+mean register arrival (5.070 ns after the pin at slow in top_route_17) to coincide with the clock
 at the neighbours' port registers. The top Liberty does not show that mean. Its shortest clk
-insertion, 3.34 to 3.48 ns at slow, is the trunk to the partitions' clock pins, not a register,
-because the partitions' own insertion sits inside their arcs. Its longest, 5.31 to 5.50 ns, is
+insertion, 3.36 to 3.51 ns at slow, is the trunk to the partitions' clock pins, not a register,
+because the partitions' own insertion sits inside their arcs. Its longest, 5.37 to 5.56 ns, is
 at the top's own registers. A chip balanced on the shortest would clock the neighbours almost
 2 ns early.
 
@@ -360,14 +358,18 @@ tap_tck, so its 50 ns count from that edge. Every input is driven by sg13g2_buf_
 drives 20 fF. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock, with
 derates of 0.95 and 1.05 on cells and nets, at every corner.
 
-With the clock aligned as above, the hand-off views of top_route_11 leave more than the budgets
-at slow. slope_last, the tightest slope input, leaves 4.60 ns outside against 3.3 ns (slope_valid
-4.78 ns), and phase_ready 4.59 ns against 3.75 ns. After phase_last 6.31 ns are left (phase_valid
-6.42 ns) and after slope_ready 6.73 ns. At fast, phase_data changes 0.31 ns after the aligned
-edge at the earliest, which must cover the DM block's hold, and the inputs keep 0.33 ns
-(slope_valid) to 0.58 ns (phase_ready) of hold margin before the neighbour's clock-to-output and
-wire are added. Each remainder is the period less the arc and the mean register arrival (5.055 ns
-at slow, 2.148 ns at fast), less 0.25 ns of setup or 0.05 ns of hold uncertainty.
+With the clock aligned as above, the hand-off views of top_route_17 leave more than the budgets
+at slow. slope_valid, the tightest slope input, leaves 4.40 ns outside against 3.3 ns (slope_last
+4.96 ns, slope_data 6.52 ns), and phase_ready 4.94 ns against 3.75 ns. After phase_last 5.98 ns
+are left (phase_valid 6.25 ns, phase_data 6.27 ns) and after slope_ready 6.28 ns. At fast,
+phase_data changes 0.35 ns after the aligned edge at the earliest, which must cover the DM
+block's hold, and the inputs keep 0.32 ns (slope_data, phase_ready) to 0.44 ns (slope_valid) of
+hold margin before the neighbour's clock-to-output and wire are added. An input's setup
+remainder is the period less its largest setup arc and the mean register arrival (5.070 ns at
+slow), an output's the period and that mean less its largest clock-to-output, each less 0.25 ns
+of setup uncertainty; a hold remainder is the mean arrival at fast (2.156 ns) less the largest
+hold arc, or the smallest clock-to-output less that mean, each less 0.05 ns of hold uncertainty.
+The arcs are those that ``make handoff-check`` printed for the func views at slow and fast.
 
 
 Resets
@@ -434,17 +436,19 @@ the fail bits is SRAM i (the interface specification, TAP). A run is started and
    them and then clears hold.
 
 On an idle block a run keeps slope_ready low for 5,129 clk cycles (42.7 us), provided the host
-clears CONTROL.hold before the run ends. The netlist simulation of top_route_11 with
-part_route_6 (clean run 4) passed this sequence and read done = 1, with no fail bit, 465 tap_tck
-cycles after the start, as that of top_route_6 had.
+clears CONTROL.hold before the run ends. The netlist simulation of top_route_17 with
+part_route_11 (clean run 8) passed this sequence and read done = 1, with no fail bit, 465 tap_tck
+cycles after the start, as those of top_route_6 and top_route_11 had.
 
 Scan
 ----
 
 The block has eight scan chains from scan_in[k] to scan_out[k]. Chain k enters chain k mod 2 of
-partition k div 2 straight from its pin and then runs through top flops. In top_route_11 with
-part_route_6 the chains hold 1,461 to 1,466 flops (chain 7 passes from reg_clk's flops to clk's
-through two lockup latches), as in top_route_6. They shift at 25 MHz in mode shift. The TAP and
+partition k div 2 straight from its pin and then runs through top flops. In top_route_17 with
+part_route_11 the chains hold 1,461 to 1,466 flops (chain 7 passes from reg_clk's flops to clk's
+through two lockup latches), as in top_route_6 and top_route_11; the netlist simulation of clean
+run 8 shifted a pattern through each of them, and the partition's two chains (1,049 and 1,050
+flops) on their own. They shift at 25 MHz in mode shift. The TAP and
 every flop on tap_tck stay out of the chains, so the TAP stays usable while the core shifts. Each
 chain ends on a flop with a reset, so scan_out is known in functional operation.
 
@@ -453,28 +457,30 @@ IR drop and EM at the peak workload
 ===================================
 
 The peak workload is a frame of random full-scale slopes with two iterations, on the bench's
-workload window. Sign-off's power of top_route_11 on it is 182.09 mW for the whole block and that
-of part_route_6 40.99 mW for one partition, both at the typical corner. The drops below are
+workload window. Sign-off's power of top_route_17 on it is 182.99 mW for the whole block and that
+of part_route_11 41.22 mW for one partition, both at the typical corner. The drops below are
 static, with ideal supplies at each level's supply pins. The EM rule is 35% of the LEF's DC
 current density (half of it for 20 years at 110 C, and no power wire or via above 70% of that).
-The figures come from the sign-off runs and the project's EM check of clean run 4
-(runs/clean_4.rst).
+The figures come from the sign-off runs and the project's EM check of clean run 8
+(runs/clean_8.rst), and equal those of the hand-off's supply reports.
 
 =========================  ====  =================  ==========  =====  =================================
 level and run              rail  drop at workload   at 1.25x    share  worst EM, of 35% of the LEF limit
 =========================  ====  =================  ==========  =====  =================================
-ftr_top, top_route_11      VDD   6.42 mV, 0.535%    0.669%      1.0%   Metal1 90.4%, Metal5 78.2%
-ftr_top, top_route_11      VSS   3.03 mV, 0.252%    0.315%      1.0%   Metal1 37.4%, Metal5 60.7%
-ftr_part, part_route_6     VDD   3.73 mV, 0.311%    0.389%      0.6%   Metal1 37.3%
-ftr_part, part_route_6     VSS   3.59 mV, 0.299%    0.374%      0.6%   Metal1 33.8%
+ftr_top, top_route_17      VDD   6.36 mV, 0.530%    0.663%      1.0%   Metal1 65.2%, Metal5 78.6%
+ftr_top, top_route_17      VSS   2.91 mV, 0.242%    0.303%      1.0%   Metal1 50.0%, Metal5 61.0%
+ftr_part, part_route_11    VDD   3.87 mV, 0.323%    0.404%      0.6%   Metal1 39.1%
+ftr_part, part_route_11    VSS   3.71 mV, 0.310%    0.387%      0.6%   Metal1 34.2%
 =========================  ====  =================  ==========  =====  =================================
 
-From the block's pins to a partition's cells the drops add up to 1.058% on VDD and 0.689% on VSS
+From the block's pins to a partition's cells the drops add up to 1.066% on VDD and 0.690% on VSS
 at 1.25 times the workload's power (the project's IR-share check), against 2%. Every layer and
-via is within the EM rule at both levels. The top's worst VDD Metal1 rail, at (1943.0, 774.9) in
-the weight store's register area, rose from 68.9% in clean run 3 after the ECO upsized 112 of
-those registers. In top_route_6, before the north margin was redrawn, the bridges across the slit
-of the Metal5 VSS collector carried 296% of the Metal5 share (runs/top_margin_1.rst).
+via is within the EM rule at both levels. The top's worst VDD Metal1 rail lies in T at
+(1875.8, 759.8); in releases 1.0 and 1.1 it was at (1943.0, 774.9) in the weight store's register
+area at 90.4%, after a timing ECO had upsized 112 of those registers. The top's worst VDD Metal5
+shape is the 10 um crossing of the VSS collector at x = 4,141.9 um, beside tap 4. In
+top_route_6, before the north margin was redrawn, the bridges across the slit of the Metal5 VSS
+collector carried 296% of the Metal5 share (runs/top_margin_1.rst).
 
 
 Estimates
@@ -486,15 +492,15 @@ These figures rest on models or hand calculation rather than on the flat layout:
   workload window, and the analysis is static.
 - The SRAMs have Liberty views at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C, so their
   fast corner is at -55 C while the standard cells' is at -40 C. Their power is one scalar
-  energy for each pin event. The 16 partition SRAMs make up about 57 mW of the block's 182.0 mW
-  in part_eco_2's power run.
+  energy for each pin event. The 16 partition SRAMs make up 57.3 mW of the block's 182.99 mW
+  in clean run 8 (14.32 mW in each partition's sign-off power).
 - The top's IR and EM analysis ends at the partitions' supply pins as the partition's abstract
   shows them. The drop inside a partition is its own run, and the block's total is the sum.
-- The top Liberty is built on the partition's Liberty view, an abstract of part_eco_2, so its
-  arcs through a partition rest on that model. The clock figures of the flat check read both
-  levels' netlists with sign-off's extraction and do not.
-- The pin current of the five-tap margin (about 30 mA a pin) is a hand estimate from the power of
-  top_route_6.
+- The top Liberty is built on the partition's Liberty views, written from part_route_11 one
+  corner a session, so its arcs through a partition rest on that model. The clock figures of
+  the flat check read both levels' netlists with sign-off's extraction and do not.
+- The pin current of the five-tap margin (about 30.5 mA a pin) is a hand estimate from the power
+  of top_route_17.
 
 
 Hand-off views
@@ -503,7 +509,7 @@ Hand-off views
 The views are built into a build folder, ``build/handoff`` unless ``HANDOFF`` names another, from
 the finished databases of both levels and from sign-off's runs on them::
 
-   make handoff TOP_RUN=top_route_11 PART_RUN=part_route_6 THREADS=8
+   make handoff TOP_RUN=top_route_17 PART_RUN=part_route_11 THREADS=8
    make handoff-check
 
 TOP_RUN and PART_RUN name the runs that made the databases, for the manifest. Each level's
@@ -547,7 +553,8 @@ under a wrapper that instantiates ftr_top, as the chip would. The test run of to
 it, and it failed on copies with a removed, a truncated or an edited Liberty and on an SDC without
 its header line. The views of top_route_8 and part_route_4, and then those of the signed-off
 top_route_11 and part_route_6, were built the same way and read back (runs/handoff_check.rst).
-The views of top_route_11 and part_route_6 are the current ones.
+The views of top_route_17 and part_route_11 are the current ones: clean run 8 built all 26 files
+and ``make handoff-check`` passed on them (run record "Clean run 8").
 
 Pin table of release 1.1
 ------------------------
@@ -587,8 +594,10 @@ write_timing_model keeps a flop's setup and hold arcs on its data pin whatever t
 scan enable, so the shift view still has arcs on the slope and phase inputs. On release 1.1's
 database, with the flow's own extraction scaled to each corner, the shift views differ from the
 func views only in the resets: rst_n, reg_rst_n and tap_trst_n have no arc, and every other arc
-moves by less than 0.001 ns. At slow, scan_in takes setup -3.592 to -2.401 ns and hold 2.479 to
-3.703 ns against clk, and scan_out follows clk by 6.395 to 7.546 ns.
+moves by less than 0.001 ns. Release 1.2's hand-off views, on sign-off's extraction, read the
+same at every corner (no value moves by more than 0.00024 ns). At slow, scan_in takes setup
+-3.716 to -2.230 ns and hold 2.308 to 3.827 ns against clk, and scan_out follows clk by 6.333 to
+7.444 ns (release 1.1: -3.592 to -2.401, 2.479 to 3.703 and 6.395 to 7.546 ns).
 
 Liberty can hold several modes in one cell only if every arc is tagged with its mode, which
 write_timing_model does not do, so each mode has its own files. The cell is ftr_top in both, and
@@ -597,8 +606,9 @@ a chip's analysis view reads the one of its mode.
 The mbist constraints are those of func. The block's SDC chooses only between shift and the
 other two modes, so mbist has the same 8.333 ns clock, the same values on scan_en and test_mode,
 the same budgets and the same exceptions. The MBIST engines run on clk inside the block. On
-release 1.1's database the view written with SIGNOFF_MODE=mbist at slow was the func view but
-for its library name, and ftr_top_mbist.sdc equals ftr_top_func.sdc below its header. The func
+release 1.1's database, and again on release 1.2's (top_route_17, sign-off's extraction), the
+view written with SIGNOFF_MODE=mbist at slow was the func view but for its library name, and
+ftr_top_mbist.sdc equals ftr_top_func.sdc below its header. The func
 view therefore serves mbist, and the hand-off has no mbist Liberty.
 
 Known limitations

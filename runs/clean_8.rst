@@ -175,3 +175,37 @@ GDS       layer                   west       east       south      north
 126/25    TopMetal1.text          38.600     8.360      1089.420   6.000
 189/4     prBoundary.boundary     0          0          0          0
 ========  ======================  =========  =========  =========  =========
+
+Integration figures, read afterwards
+------------------------------------
+
+doc/integration.rst takes its figures from this run, read afterwards in the run's clone and
+build folder without building anything again:
+
+- clock insertion, skew, the partitions' and the top's register ranges and the SRAMs' advance:
+  the flat timing check's output in this run's log;
+- pin capacitances, clock-tree arcs, the setup, hold and clock-to-output arcs of the slope and
+  phase ports and of scan_in and scan_out: the reports of ``make handoff-check``
+  (build/handoff/check/ftr_top_*.rpt) and the Liberty views' clock pins; the port-budget
+  remainders are computed from them by hand with the flat check's mean arrivals (5.070 ns at
+  slow, 2.156 ns at fast);
+- pin centres: every signal pin's rectangle in the hand-off LEF, by a scratch script (not
+  committed), which gave the ranges in the integration notes' pin table unchanged;
+- the north margin's pins, collectors, strap ends and Metal5 fingers: the VDD and VSS special
+  wires above the core in build/ftr_top/final.odb, by a scratch OpenROAD script (not
+  committed); the fingers are 5.8 to 8.4 um wide;
+- scan chains and MBIST: the netlist simulations' logs (chains of 1,461 to 1,466 flops at the
+  top, 1,049 and 1,050 in the partition; MBIST done 465 tap_tck cycles after the start);
+- IR drops and EM: sign-off's reports and the EM check's output, equal to the hand-off's supply
+  reports;
+- shift against func views: a scratch comparison of every value under each pin of
+  ftr_top_CORNER.lib and ftr_top_shift_CORNER.lib found the same pins and arcs but for
+  rst_n, reg_rst_n and tap_trst_n (no arc in shift), and no value moved by more than
+  0.00024 ns at any corner;
+- the mbist view: flow/handoff/liberty.tcl with SIGNOFF_MODE=mbist and CORNER=slow on
+  build/ftr_top/final.odb, in the hand-off's environment, wrote a view that differs from
+  ftr_top_slow.lib only in its library name, and ftr_top_mbist.sdc equals ftr_top_func.sdc
+  below its header.
+
+Not read again: the clk driving cell's effect on the Liberty arcs (0.051 ns at slow in
+top_route_6) and the hand-off test's gaps that the notes' Known limitations list.

@@ -105,9 +105,10 @@ Closed:
 - the sizing rule (MULTIPLIERS stays 1) and the six cases of the second design review;
 - the north margin's supply taps and collectors, redrawn with five taps for supply EM
   (runs/top_margin_1.rst);
-- the hand-off views (`make handoff`), built on clean run 4's signed-off databases in that run's
-  clone and read back by `make handoff-check` (runs/handoff_check.rst), and the integration
-  notes (doc/integration.rst);
+- the hand-off views (`make handoff`), built on the signed-off databases of each release in its
+  clean run's clone and read back by `make handoff-check` (runs/handoff_check.rst for release
+  1.0, runs/clean_8.rst for release 1.2), and the integration notes (doc/integration.rst), whose
+  figures come from clean run 8 unless they name an earlier run;
 - sign-off of both levels from one `make signoff` in a clean checkout (clean run 4), with the
   own checks, the stricter antenna deck and the netlist simulations;
 - release 1.1's functional ECO (the overrun's end at word 4095 and the skip that follows), its
@@ -126,10 +127,11 @@ routed netlists of both levels. Coverage is 98.8% of lines and 96.0% of branches
 20 control mutants drawn were caught; in the partition all 30 and 19 of 20, the survivor being
 mutant 100 of runs/mutants_1.rst.
 
-Open: nothing of the requirements for release 1.2. doc/integration.rst describes release 1.2's
-outline, edge clearances and layers; its clock, port-budget, scan and supply figures come from
-clean run 4 and its hand-off views, apart from a few that name the earlier layout top_route_6,
-and were not measured again on release 1.2 (whose own figures are in runs/clean_8.rst).
+Open: nothing of the requirements for release 1.2. doc/integration.rst takes its outline, pin,
+clock, port-budget, scan, MBIST and supply figures from clean run 8 (release 1.2), its own checks,
+netlist simulations and hand-off views; a few figures still name the earlier layout top_route_6 (the
+clk driving cell's effect on the Liberty arcs, the hand-off test's gaps) and were not measured
+again.
 
 Known weaknesses:
 
