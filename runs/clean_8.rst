@@ -122,8 +122,12 @@ the wrong way, none past its limit:
   the same layout, with the inset's denser placement the likely cause; not analysed further.
 - The top's worst capacitance is the mask SRAM's A_DOUT[5] at 50.26 fF against its Liberty
   limit of 64 fF (13.7 fF of margin against 21.8 in release 1.1). The top's placement moved
-  with the inset and the partition's new views, and this output's net came out longer; its
-  wire was not analysed further.
+  with the inset and the partition's new views, and this output's net came out longer. Read
+  afterwards in build/ftr_top/final.odb (a scratch script, not committed): each of the mask
+  SRAM's eight outputs drives two loads, its dout_padded register and one gate, which the
+  placer put 120 to 150 um south of the SRAM's pin row (y = 487.75 um); the routed nets are 154
+  to 228 um long, A_DOUT[5] 216 um and A_DOUT[7] the longest. Release 1.1's database is not on
+  this machine, so its nets were not compared.
 - The top's VDD Metal5 EM figure rose by 0.4 points, in the north margin's fingers.
 
 The top's worst slew row compares different pins: release 1.1's worst was a pin with a limit
