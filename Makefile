@@ -302,6 +302,23 @@ signoff:
 	done; \
 	exit $$status
 
+# Power breakdown of each level from its sign-off run (runs/power_1.rst), and the flow's
+# estimate of a stage with that run's activity: make power-estimate LEVEL=ftr_part STAGE=grt
+.PHONY: power-breakdown power-estimate
+power-breakdown:
+	mkdir -p build/checks
+	$(PYTHON_EXE) flow/power_breakdown.py --run build/signoff/ftr_part --netlist $(PART)/final.v \
+	  > build/checks/power_ftr_part.txt
+	$(PYTHON_EXE) flow/power_breakdown.py --run build/signoff/ftr_top --netlist $(TOP)/final.v \
+	  > build/checks/power_ftr_top.txt
+LEVEL ?= ftr_part
+STAGE ?= grt
+power-estimate:
+	mkdir -p build/$(LEVEL)/logs
+	LEVEL=$(LEVEL) STAGE=$(STAGE) GRT=$(if $(filter grt route eco final,$(STAGE)),1,0) \
+	  ACTIVITY=build/signoff/$(LEVEL)/activity/activity.tcl PART_VIEWS=$(PART)/views \
+	  SDC=flow/sdc/$(LEVEL).sdc $(OPENROAD) -log build/$(LEVEL)/logs/power_$(STAGE).log flow/power_estimate.tcl
+
 # The stricter antenna deck on both levels' final GDS
 antenna:
 	$(PYTHON_EXE) checks/antenna.py ftr_part:$(PART)/final.gds ftr_top:$(TOP)/final.gds
