@@ -155,25 +155,28 @@ check-top: $(TOP)/place.odb
 	LEVEL=ftr_top SDC=$(TOP_SDC) $(OPENROAD) -log $(TOP)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 # Clock tree, routing and finishing of the top. PART_CLOCK_LATENCY (ns, slow corner) is the
-# partition's own clock latency, which the trunks to its clock pins allow for.
+# partition's own clock latency, which the trunks to its clock pins allow for. On the routed
+# partition's views it is the mean that the partition's final report gives; on the placed
+# estimate views the setting in flow/ftr_top/setup.tcl stands.
 .PHONY: cts-top route-top gds-top
+part_latency = $(if $(filter $(PART)/views,$(PART_VIEWS)),PART_CLOCK_LATENCY=$$(awk '$$1 == "clock_latency_slow_ns" {print $$2}' $(PART)/reports/final.rpt))
 cts-top: $(TOP)/cts.odb
 $(TOP)/cts.odb: $(TOP)/place.odb flow/ftr_top/clock.tcl flow/ftr_top/closure.tcl
-	$(call stage,flow/ftr_top/clock.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS))
+	$(call stage,flow/ftr_top/clock.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) $(part_latency))
 
 route-top: $(TOP)/final.odb $(TOP)/reports/route.png
 $(TOP)/grt.odb: $(TOP)/cts.odb flow/ftr_top/route.tcl
-	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) ROUTE_STEP=global)
+	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) $(part_latency) ROUTE_STEP=global)
 $(TOP)/route.odb: $(TOP)/grt.odb flow/ftr_top/route.tcl
-	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) ROUTE_STEP=detailed)
+	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) $(part_latency) ROUTE_STEP=detailed)
 $(TOP)/eco.odb: $(TOP)/route.odb flow/ftr_top/route.tcl
-	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) ROUTE_STEP=eco)
+	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) $(part_latency) ROUTE_STEP=eco)
 # A second ECO round from the first, by resizing alone, which keeps the first's database where
 # it meets everything
 $(TOP)/eco2.odb: $(TOP)/eco.odb flow/ftr_top/route.tcl
-	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) ROUTE_STEP=eco ECO_FROM=eco ECO_TO=eco2 ECO_SIZING=1)
+	$(call stage,flow/ftr_top/route.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) $(part_latency) ROUTE_STEP=eco ECO_FROM=eco ECO_TO=eco2 ECO_SIZING=1)
 $(TOP)/final.odb: $(TOP)/eco2.odb flow/ftr_top/finish.tcl
-	$(call stage,flow/ftr_top/finish.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS))
+	$(call stage,flow/ftr_top/finish.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) $(part_latency))
 $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb ;
 $(TOP)/reports/route.png: $(TOP)/final.def flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(TOP)/final.def $@ $(TOP_LEFS)

@@ -17,10 +17,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register tree: Liberty allows a fanout of 8, clock nets included
+# Register tree
+# Liberty allows a fanout of 8, clock nets included. The leaves are buf_2: with buf_8 leaves,
+# release 1.2's 636 clock buffers took 7.6 of the partition's 41.2 mW, and buf_2 leaves brought
+# the tree from 7.75 to 5.47 mW at global route (runs/power_1.rst). buf_4 in the inner levels
+# as well slowed the banks' taps, and bank 0 lost half of its clock advance.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

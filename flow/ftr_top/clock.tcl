@@ -26,10 +26,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register trees of clk, reg_clk and tap_tck: Liberty allows a fanout of 8, clock nets included
+# Register trees of clk, reg_clk and tap_tck
+# Liberty allows a fanout of 8, clock nets included. The leaves are buf_2, as in the partition
+# (runs/power_1.rst).
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 
 # The register tree's root buffer (clkbuf_regs_*) drives only the tree's first buffer, and the
 # builder sets the two side by side (7 um apart in top_route_14). Both want the middle of the

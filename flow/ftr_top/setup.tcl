@@ -24,10 +24,14 @@ foreach corner {slow typ fast} {
 }
 set sram_halo_side [sites 24]
 
-# Mean clock latency from a partition's clk pin to its registers at the slow corner, as the
-# sign-off run of the routed partition reads it (1.749 ns, part_route_2); the trunks to the
-# partitions' clock pins allow for it
+# Mean clock latency from a partition's clk pin to its registers at the slow corner, which the
+# trunks to the partitions' clock pins allow for. On the routed partition's views make passes
+# the mean of the partition's final report (1.694 ns in release 1.2); 1.75 ns, which sign-off
+# read on part_route_2, serves the placed estimate views.
 set part_clock_latency 1.75
+if {[info exists ::env(PART_CLOCK_LATENCY)] && ![string is double -strict $::env(PART_CLOCK_LATENCY)]} {
+  error "PART_CLOCK_LATENCY is set to '$::env(PART_CLOCK_LATENCY)', which is not a latency"
+}
 set sram_halo_pins [rows 3]
 
 # Electrical repair keeps a fifth of the slew and capacitance limits for the difference
