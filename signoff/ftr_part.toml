@@ -77,6 +77,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties scan_out low"
 
+# Release 1.3: at least 10% below release 1.2's 41.22 mW for one partition at the peak workload
+[[goal]]
+figure = "power_mw"
+max = 37.0
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -99,6 +99,11 @@ from = ["mbist_inject[*]_reg"]
 to = ["part_bist_inject[*]_reg", "u_mask_store.bist_inject_reg", "u_weight_store.g_bank[*].u_mbist.inject_reg"]
 reason = "the TAP's inject mask has no reset and is written only with a start request; the core takes it on the synchronized request"
 
+# Release 1.3: at least 10% below release 1.2's 182.99 mW for the block at the peak workload
+[[goal]]
+figure = "power_mw"
+max = 164.5
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
