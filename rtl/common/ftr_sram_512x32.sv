@@ -15,7 +15,8 @@ module ftr_sram_512x32 (
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic [31:0] bist_din,
-  output logic [31:0] bist_dout
+  output logic [31:0] bist_dout,
+  input  logic        scan_en
 );
 
   logic [31:0] dout;
@@ -43,15 +44,22 @@ module ftr_sram_512x32 (
 
   assign bist_dout = dout;
 
-  // output register at the macro pins
+  // output register at the macro pins, clocked only after a read
+  logic rdata_clk;
+
   always_ff @(posedge clk) begin
     rd_pending <= rd_en;
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_pending) begin
-      rdata <= dout;
-    end
+  ftr_clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (rd_pending),
+    .test_enable(scan_en),
+    .gclk       (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= dout;
   end
 
 endmodule

@@ -3,7 +3,9 @@
 // A pass command starts one address unit. Every unit issues read and write commands one cycle
 // ahead of the SRAM pins; they are merged here into the pin registers of the four banks, and the
 // datapath, the exchange output register and the write-data select follow the same fixed
-// latencies. The datapath and the MBIST engines run on gated clocks that are off while idle.
+// latencies. The datapath and the MBIST engines run on gated clocks that are off while idle,
+// and wide registers that hold on most cycles, such as the banks' write data, have gates of
+// their own.
 module ftr_part #(
   parameter int MULTIPLIERS = 1
 ) (
@@ -526,7 +528,8 @@ module ftr_part #(
       .bist_ren (bist_ren),
       .bist_addr(bist_addr),
       .bist_din (bist_din),
-      .bist_dout(bist_dout)
+      .bist_dout(bist_dout),
+      .scan_en  (scan_en)
     );
 
     ftr_mbist #(
