@@ -428,6 +428,22 @@ module ftr_part #(
     for (int b = 0; b < 4; b++) begin
       pin_rd_addr[b] <= next_rd_addr[b];
       pin_wr_addr[b] <= next_wr_addr[b];
+    end
+  end
+
+  // Write data is clocked only in the cycle before a write to its bank, since the macro
+  // ignores A_DIN otherwise.
+  for (genvar b = 0; b < 4; b++) begin : g_write_data
+    logic write_clk;
+
+    ftr_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (next_wr_en[b]),
+      .test_enable(scan_en),
+      .gclk       (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       case (next_wr_sel[b])
         WSEL_RES0: pin_wr_data[b] <= res0[b/2];
         WSEL_RES1: pin_wr_data[b] <= res1[b/2];
