@@ -252,9 +252,10 @@ module ftr_part #(
   end
 
   // Load words pass an input register, so that a word arriving with the start command is
-  // taken with the registered command.
+  // taken with the registered command. The data register loads only with xi_valid.
   logic        load_valid;
   logic [31:0] load_data;
+  logic        load_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,7 +265,14 @@ module ftr_part #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ftr_clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (xi_valid),
+    .test_enable(scan_en),
+    .gclk       (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     load_data <= xi_data0;
   end
 
