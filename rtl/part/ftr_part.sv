@@ -296,6 +296,7 @@ module ftr_part #(
     .segment   (segment),
     .load_valid(load_valid),
     .xi_valid  (xi_valid),
+    .scan_en   (scan_en),
     .rd_en     (stream_rd_en),
     .rd_addr   (stream_rd_addr),
     .xo_valid  (stream_xo_valid),

@@ -13,6 +13,7 @@ module ftr_part_stream_address (
   input  logic [1:0]       segment,
   input  logic             load_valid,
   input  logic             xi_valid,
+  input  logic             scan_en,
   output logic [3:0]       rd_en,
   output logic [3:0][8:0]  rd_addr,
   output logic             xo_valid,
@@ -108,16 +109,29 @@ module ftr_part_stream_address (
   // edge write-back, nine cycles after the reads
   logic [EDGE_DELAY-1:0][9:0] edge_points;
   logic [EDGE_DELAY-1:0]      edge_valid;
+  logic                       edge_step;
+  logic                       edge_points_clk;
+
+  assign edge_step = (mode == MODE_EDGE) && step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_valid <= '0;
     end else begin
-      edge_valid <= {edge_valid[EDGE_DELAY-2:0], mode == MODE_EDGE && step};
+      edge_valid <= {edge_valid[EDGE_DELAY-2:0], edge_step};
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The point line shifts only while a point is in it. Only the entry under edge_valid is
+  // ever read, and the reset term fills the line with known values as before.
+  ftr_clock_gate u_edge_points_gate (
+    .clk        (clk),
+    .enable     (edge_step || (|edge_valid[EDGE_DELAY-2:0]) || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (edge_points_clk)
+  );
+
+  always_ff @(posedge edge_points_clk) begin
     edge_points <= {edge_points[EDGE_DELAY-2:0], {row, x}};
   end
 
