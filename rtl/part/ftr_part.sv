@@ -376,6 +376,7 @@ module ftr_part #(
   ) u_datapath (
     .clk              (datapath_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .bf_valid         (bf_valid),
     .bf_bank_a        (bf_bank_a),
     .bf_bank_b        (bf_bank_b),

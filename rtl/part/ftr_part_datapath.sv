@@ -12,6 +12,7 @@ module ftr_part_datapath #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   // butterfly command, in the cycle before its reads reach the pins
   input  logic                bf_valid,
   input  logic [1:0]          bf_bank_a,
@@ -149,8 +150,28 @@ module ftr_part_datapath #(
 
   // P0 arrives with the read of Z(k) and is added six cycles later.
   logic [31:0] p0_line [6];
+  logic [5:0]  p0_live;
+  logic        p0_line_clk;
 
+  // p0_live marks the stages that may hold a P0 word. Every other stage holds zero, so the
+  // line only needs its clock while a mark is set. Reset sets every mark, so the line is
+  // cleared as before.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p0_live <= '1;
+    end else begin
+      p0_live <= {p0_live[4:0], command_d3.take_p0};
+    end
+  end
+
+  ftr_clock_gate u_p0_line_gate (
+    .clk        (clk),
+    .enable     (command_d3.take_p0 || (|p0_live) || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (p0_line_clk)
+  );
+
+  always_ff @(posedge p0_line_clk) begin
     p0_line[0] <= command_d3.take_p0 && !ft_first ? rdata[command_d3.p0_bank] : 32'd0;
     for (int i = 1; i < 6; i++) begin
       p0_line[i] <= p0_line[i-1];
