@@ -180,11 +180,17 @@ module ftr_part_datapath #(
 
   // weights
   logic [63:0] weight;
+  logic        weight_clk;
 
-  always_ff @(posedge clk) begin
-    if (weight_load) begin
-      weight <= weight_data;
-    end
+  ftr_clock_gate u_weight_gate (
+    .clk        (clk),
+    .enable     (weight_load),
+    .test_enable(scan_en),
+    .gclk       (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight <= weight_data;
   end
 
   // operand stage: sums, differences, twiddle
@@ -332,14 +338,24 @@ module ftr_part_datapath #(
     end
   end
 
+  logic pending_clk;
+
+  ftr_clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (cap_filter_x),
+    .test_enable(scan_en),
+    .gclk       (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_re <= sum_im;
+    pending_im <= back_re;
+  end
+
   always_ff @(posedge clk) begin
     forward1 <= cap_forward;
     shift1   <= cap_shift;
     tag1     <= cap_tag;
-    if (cap_filter_x) begin
-      pending_re <= sum_im;
-      pending_im <= back_re;
-    end
     if (cap_butterfly || cap_filter_x || pending_y) begin
       mul_re     <= operand_re;
       mul_im     <= operand_im;
