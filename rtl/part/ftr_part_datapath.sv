@@ -691,15 +691,21 @@ module ftr_part_datapath #(
     logic [15:0]     p_re;
     logic [15:0]     p_im;
     logic [15:0]     p_neg_im;
+    logic            filter_clk;
 
     assign p0_word = p0_line[5];
 
-    always_ff @(posedge clk) begin
-      if (op3 == OP_FILTER_Y) begin
-        filter_re     <= filter_sum_re[W-1:FL];
-        filter_im     <= filter_sum_im[W-1:FL];
-        filter_neg_im <= filter_sum_neg_im[W-1:FL];
-      end
+    ftr_clock_gate u_filter_gate (
+      .clk        (clk),
+      .enable     (op3 == OP_FILTER_Y),
+      .test_enable(scan_en),
+      .gclk       (filter_clk)
+    );
+
+    always_ff @(posedge filter_clk) begin
+      filter_re     <= filter_sum_re[W-1:FL];
+      filter_im     <= filter_sum_im[W-1:FL];
+      filter_neg_im <= filter_sum_neg_im[W-1:FL];
     end
 
     assign p_re     = filter_sat(filter_re, ft_first);
