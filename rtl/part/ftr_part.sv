@@ -3,7 +3,9 @@
 // A pass command starts one address unit. Every unit issues read and write commands one cycle
 // ahead of the SRAM pins; they are merged here into the pin registers of the four banks, and the
 // datapath, the exchange output register and the write-data select follow the same fixed
-// latencies. The datapath and the MBIST engines run on gated clocks that are off while idle.
+// latencies. The datapath and the MBIST engines run on gated clocks that are off while idle,
+// and wide registers that hold on most cycles, such as the banks' write data, have gates of
+// their own.
 module ftr_part #(
   parameter int MULTIPLIERS = 1
 ) (
@@ -250,9 +252,10 @@ module ftr_part #(
   end
 
   // Load words pass an input register, so that a word arriving with the start command is
-  // taken with the registered command.
+  // taken with the registered command. The data register loads only with xi_valid.
   logic        load_valid;
   logic [31:0] load_data;
+  logic        load_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,7 +265,14 @@ module ftr_part #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  ftr_clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (xi_valid),
+    .test_enable(scan_en),
+    .gclk       (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     load_data <= xi_data0;
   end
 
@@ -286,6 +296,7 @@ module ftr_part #(
     .segment   (segment),
     .load_valid(load_valid),
     .xi_valid  (xi_valid),
+    .scan_en   (scan_en),
     .rd_en     (stream_rd_en),
     .rd_addr   (stream_rd_addr),
     .xo_valid  (stream_xo_valid),
@@ -365,6 +376,7 @@ module ftr_part #(
   ) u_datapath (
     .clk              (datapath_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .bf_valid         (bf_valid),
     .bf_bank_a        (bf_bank_a),
     .bf_bank_b        (bf_bank_b),
@@ -426,6 +438,22 @@ module ftr_part #(
     for (int b = 0; b < 4; b++) begin
       pin_rd_addr[b] <= next_rd_addr[b];
       pin_wr_addr[b] <= next_wr_addr[b];
+    end
+  end
+
+  // Write data is clocked only in the cycle before a write to its bank, since the macro
+  // ignores A_DIN otherwise.
+  for (genvar b = 0; b < 4; b++) begin : g_write_data
+    logic write_clk;
+
+    ftr_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (next_wr_en[b]),
+      .test_enable(scan_en),
+      .gclk       (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       case (next_wr_sel[b])
         WSEL_RES0: pin_wr_data[b] <= res0[b/2];
         WSEL_RES1: pin_wr_data[b] <= res1[b/2];
@@ -526,7 +554,8 @@ module ftr_part #(
       .bist_ren (bist_ren),
       .bist_addr(bist_addr),
       .bist_din (bist_din),
-      .bist_dout(bist_dout)
+      .bist_dout(bist_dout),
+      .scan_en  (scan_en)
     );
 
     ftr_mbist #(

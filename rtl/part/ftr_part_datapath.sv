@@ -12,6 +12,7 @@ module ftr_part_datapath #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   // butterfly command, in the cycle before its reads reach the pins
   input  logic                bf_valid,
   input  logic [1:0]          bf_bank_a,
@@ -149,8 +150,28 @@ module ftr_part_datapath #(
 
   // P0 arrives with the read of Z(k) and is added six cycles later.
   logic [31:0] p0_line [6];
+  logic [5:0]  p0_live;
+  logic        p0_line_clk;
 
+  // p0_live marks the stages that may hold a P0 word. Every other stage holds zero, so the
+  // line only needs its clock while a mark is set. Reset sets every mark, so the line is
+  // cleared as before.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p0_live <= '1;
+    end else begin
+      p0_live <= {p0_live[4:0], command_d3.take_p0};
+    end
+  end
+
+  ftr_clock_gate u_p0_line_gate (
+    .clk        (clk),
+    .enable     (command_d3.take_p0 || (|p0_live) || !rst_n),
+    .test_enable(scan_en),
+    .gclk       (p0_line_clk)
+  );
+
+  always_ff @(posedge p0_line_clk) begin
     p0_line[0] <= command_d3.take_p0 && !ft_first ? rdata[command_d3.p0_bank] : 32'd0;
     for (int i = 1; i < 6; i++) begin
       p0_line[i] <= p0_line[i-1];
@@ -159,11 +180,17 @@ module ftr_part_datapath #(
 
   // weights
   logic [63:0] weight;
+  logic        weight_clk;
 
-  always_ff @(posedge clk) begin
-    if (weight_load) begin
-      weight <= weight_data;
-    end
+  ftr_clock_gate u_weight_gate (
+    .clk        (clk),
+    .enable     (weight_load),
+    .test_enable(scan_en),
+    .gclk       (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weight <= weight_data;
   end
 
   // operand stage: sums, differences, twiddle
@@ -311,14 +338,24 @@ module ftr_part_datapath #(
     end
   end
 
+  logic pending_clk;
+
+  ftr_clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (cap_filter_x),
+    .test_enable(scan_en),
+    .gclk       (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_re <= sum_im;
+    pending_im <= back_re;
+  end
+
   always_ff @(posedge clk) begin
     forward1 <= cap_forward;
     shift1   <= cap_shift;
     tag1     <= cap_tag;
-    if (cap_filter_x) begin
-      pending_re <= sum_im;
-      pending_im <= back_re;
-    end
     if (cap_butterfly || cap_filter_x || pending_y) begin
       mul_re     <= operand_re;
       mul_im     <= operand_im;
@@ -654,15 +691,21 @@ module ftr_part_datapath #(
     logic [15:0]     p_re;
     logic [15:0]     p_im;
     logic [15:0]     p_neg_im;
+    logic            filter_clk;
 
     assign p0_word = p0_line[5];
 
-    always_ff @(posedge clk) begin
-      if (op3 == OP_FILTER_Y) begin
-        filter_re     <= filter_sum_re[W-1:FL];
-        filter_im     <= filter_sum_im[W-1:FL];
-        filter_neg_im <= filter_sum_neg_im[W-1:FL];
-      end
+    ftr_clock_gate u_filter_gate (
+      .clk        (clk),
+      .enable     (op3 == OP_FILTER_Y),
+      .test_enable(scan_en),
+      .gclk       (filter_clk)
+    );
+
+    always_ff @(posedge filter_clk) begin
+      filter_re     <= filter_sum_re[W-1:FL];
+      filter_im     <= filter_sum_im[W-1:FL];
+      filter_neg_im <= filter_sum_neg_im[W-1:FL];
     end
 
     assign p_re     = filter_sat(filter_re, ft_first);
