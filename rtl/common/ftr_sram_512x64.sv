@@ -3,6 +3,7 @@
 // registers have no reset, so the users check that rule from their own reset on.
 module ftr_sram_512x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
   input  logic        wr_en,
@@ -43,15 +44,22 @@ module ftr_sram_512x64 (
 
   assign bist_dout = dout;
 
-  // output register at the macro pins
+  // output register at the macro pins, clocked only in the cycle after a read
+  logic rdata_clk;
+
   always_ff @(posedge clk) begin
     rd_pending <= rd_en;
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_pending) begin
-      rdata <= dout;
-    end
+  ftr_clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (rd_pending),
+    .test_enable(scan_en),
+    .gclk       (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= dout;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module ftr_mask_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_clk,
+  input  logic        scan_en,
 
   input  logic        port_rd,
   input  logic        port_wr,
@@ -23,17 +24,30 @@ module ftr_mask_store (
   output logic        bist_fail
 );
 
-  // SRAM pin registers, without reset so that a core reset cannot cut a write short
+  // SRAM pin registers, without reset so that a core reset cannot cut a write short. The
+  // address and data registers are clocked only with a request, since the macro ignores
+  // them in other cycles.
   logic        rd_en;
   logic [7:0]  rd_addr;
   logic        wr_en;
   logic [7:0]  wr_addr;
   logic [15:0] wr_data;
+  logic        pin_clk;
 
   always_ff @(posedge clk) begin
-    rd_en   <= port_rd || load_rd || edge_rd;
+    rd_en <= port_rd || load_rd || edge_rd;
+    wr_en <= port_wr;
+  end
+
+  ftr_clock_gate u_pin_gate (
+    .clk        (clk),
+    .enable     (port_rd || port_wr || load_rd || edge_rd),
+    .test_enable(scan_en),
+    .gclk       (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     rd_addr <= load_rd ? load_addr : (edge_rd ? edge_addr : port_addr);
-    wr_en   <= port_wr;
     wr_addr <= port_addr;
     wr_data <= port_wdata;
   end
@@ -48,6 +62,7 @@ module ftr_mask_store (
 
   ftr_sram_256x16 u_sram (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rd_en    (rd_en),
     .rd_addr  (rd_addr),
     .wr_en    (wr_en),

@@ -9,6 +9,7 @@ module ftr_weight_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_clk,
+  input  logic        scan_en,
 
   // partition requests and buses
   input  logic [3:0]  wt_req,
@@ -36,6 +37,12 @@ module ftr_weight_store (
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic        odd_req;
     logic [8:0]  odd_addr;
+    logic        read_enable;
+    logic        write_enable;
+    logic        read_clk;
+    logic        write_clk;
+    logic        even_clk;
+    logic        odd_clk;
     logic        rd_en;
     logic [8:0]  rd_addr;
     logic        wr_en;
@@ -64,24 +71,50 @@ module ftr_weight_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      odd_addr <= wt_addr[2*b+1];
-    end
-
     assign even_read = wt_req[2*b];
     assign odd_read  = odd_req;
 
+    // The address and data registers are clocked only for the requests that use them, since
+    // the macro ignores them in other cycles.
+    assign read_enable  = wt_req[2*b] || wt_req[2*b+1] || odd_req || (port_rd && port_bank == 1'(b));
+    assign write_enable = port_wr && port_bank == 1'(b);
+
+    ftr_clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (read_enable),
+      .test_enable(scan_en),
+      .gclk       (read_clk)
+    );
+
+    ftr_clock_gate u_write_gate (
+      .clk        (clk),
+      .enable     (write_enable),
+      .test_enable(scan_en),
+      .gclk       (write_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      odd_addr <= wt_addr[2*b+1];
+    end
+
     // SRAM pin registers, without reset so that a core reset cannot cut a write short
     always_ff @(posedge clk) begin
-      rd_en   <= even_read || odd_read || (port_rd && port_bank == 1'(b));
+      rd_en <= even_read || odd_read || (port_rd && port_bank == 1'(b));
+      wr_en <= write_enable;
+    end
+
+    always_ff @(posedge read_clk) begin
       rd_addr <= even_read ? wt_addr[2*b] : (odd_read ? odd_addr : port_addr);
-      wr_en   <= port_wr && port_bank == 1'(b);
+    end
+
+    always_ff @(posedge write_clk) begin
       wr_addr <= port_addr;
       wr_data <= port_wdata;
     end
 
     ftr_sram_512x64 u_sram (
       .clk      (clk),
+      .scan_en  (scan_en),
       .rd_en    (rd_en),
       .rd_addr  (rd_addr),
       .wr_en    (wr_en),
@@ -128,13 +161,26 @@ module ftr_weight_store (
     end
 
     // weight buses
-    always_ff @(posedge clk) begin
-      if (even_tag[3]) begin
-        even_bus <= bank_rdata[b];
-      end
-      if (odd_tag[3]) begin
-        odd_bus <= bank_rdata[b];
-      end
+    ftr_clock_gate u_even_gate (
+      .clk        (clk),
+      .enable     (even_tag[3]),
+      .test_enable(scan_en),
+      .gclk       (even_clk)
+    );
+
+    ftr_clock_gate u_odd_gate (
+      .clk        (clk),
+      .enable     (odd_tag[3]),
+      .test_enable(scan_en),
+      .gclk       (odd_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even_bus <= bank_rdata[b];
+    end
+
+    always_ff @(posedge odd_clk) begin
+      odd_bus <= bank_rdata[b];
     end
 
     assign wt_data[2*b]   = even_bus;
