@@ -348,6 +348,7 @@ module ftr_top (
   ftr_xbar u_xbar (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .route_enable(route_enable),
     .xo_valid    (xo_valid),
     .xo_dest     (xo_dest),

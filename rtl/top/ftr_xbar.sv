@@ -7,6 +7,7 @@
 module ftr_xbar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        route_enable,
   input  logic [3:0]  xo_valid,
@@ -39,23 +40,36 @@ module ftr_xbar (
     end
   end
 
-  // xi registers
+  // xi registers, the data of each destination clocked only with a word for it
+  logic [3:0] take;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      take[d] = local_valid[d] || (|hit[d]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xi_valid <= '0;
     end else begin
-      for (int d = 0; d < 4; d++) begin
-        xi_valid[d] <= local_valid[d] || (|hit[d]);
-      end
+      xi_valid <= take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 4; d++) begin
-      if (local_valid[d] || (|hit[d])) begin
-        xi_data0[d] <= local_valid[d] ? local_data[d] : route_data0[d];
-        xi_data1[d] <= local_valid[d] ? 32'd0 : route_data1[d];
-      end
+  for (genvar d = 0; d < 4; d++) begin : g_dest
+    logic data_clk;
+
+    ftr_clock_gate u_data_gate (
+      .clk        (clk),
+      .enable     (take[d]),
+      .test_enable(scan_en),
+      .gclk       (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      xi_data0[d] <= local_valid[d] ? local_data[d] : route_data0[d];
+      xi_data1[d] <= local_valid[d] ? 32'd0 : route_data1[d];
     end
   end
 
