@@ -7,6 +7,7 @@
 module ftr_phase_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  read_select,
   input  logic [3:0]  xo_valid,
@@ -24,11 +25,15 @@ module ftr_phase_out (
   localparam int HOLD_FILL = 9;
 
   // capture of the partition being read
+  logic        word_take;
   logic        word_valid;
   logic [15:0] word_data;
   logic [11:0] word_point;
   logic        word_last;
   logic [15:0] select_data;
+  logic        capture_clk;
+  logic        write_clk;
+  logic        read_clk;
 
   always_comb begin
     select_data = '0;
@@ -39,19 +44,24 @@ module ftr_phase_out (
     end
   end
 
+  assign word_take = |(read_select & xo_valid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_point <= '0;
     end else begin
-      word_valid <= |(read_select & xo_valid);
-      if (word_valid) begin
-        word_point <= word_point + 12'd1;
-      end
+      word_valid <= word_take;
     end
   end
 
-  always_ff @(posedge clk) begin
+  ftr_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (word_take),
+    .test_enable(scan_en),
+    .gclk       (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     word_data <= select_data;
   end
 
@@ -66,25 +76,50 @@ module ftr_phase_out (
 
   assign pop = (fill != 5'd0) && (!phase_valid || phase_ready);
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      fifo[write_ptr] <= {word_last, word_data};
+  // write side, clocked only with a captured word
+  ftr_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (word_valid),
+    .test_enable(scan_en),
+    .gclk       (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    fifo[write_ptr] <= {word_last, word_data};
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr  <= '0;
+      word_point <= '0;
+    end else begin
+      write_ptr  <= write_ptr + 4'd1;
+      word_point <= word_point + 12'd1;
+    end
+  end
+
+  // Read side, clocked only while the FIFO holds words. The gate takes fill alone and not
+  // pop, to keep phase_ready off the gate's enable.
+  ftr_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (fill != 5'd0),
+    .test_enable(scan_en),
+    .gclk       (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else if (pop) begin
+      read_ptr <= read_ptr + 4'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      fill      <= '0;
-      seq_hold  <= 1'b0;
+      fill     <= '0;
+      seq_hold <= 1'b0;
     end else begin
-      if (word_valid) begin
-        write_ptr <= write_ptr + 4'd1;
-      end
-      if (pop) begin
-        read_ptr <= read_ptr + 4'd1;
-      end
       fill     <= fill + 5'(word_valid) - 5'(pop);
       seq_hold <= (fill >= 5'(HOLD_FILL));
     end
@@ -104,7 +139,7 @@ module ftr_phase_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (pop) begin
       phase_data <= fifo[read_ptr][15:0];
     end

@@ -365,6 +365,7 @@ module ftr_top (
   ftr_phase_out u_phase_out (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .read_select(read_select),
     .xo_valid   (xo_valid),
     .xo_data0   (xo_data0),
