@@ -10,6 +10,7 @@
 module ftr_slope_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // slope stream
   input  logic        slope_valid,
@@ -52,49 +53,43 @@ module ftr_slope_in (
   assign take       = slope_valid && slope_ready;
   assign point_last = (point == 12'hfff);
 
-  logic [3:1]  word_valid;
-  logic [31:0] word_data  [3:1];
-  logic [11:0] word_point [3:1];
+  logic [3:1]       word_valid;
+  logic [3:1][31:0] word_data;
+  logic [3:1][11:0] word_point;
 
   // framing
   logic [11:0] drop_point;
   logic [9:0]  flush_count;
+  logic        count_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= S_IDLE;
-      point         <= '0;
       slope_ready   <= 1'b0;
       frame_start   <= 1'b0;
       load_finished <= 1'b0;
       load_good     <= 1'b0;
       dropped       <= 1'b0;
-      drop_point    <= '0;
-      flush_count   <= '0;
     end else begin
       frame_start   <= 1'b0;
       load_finished <= 1'b0;
       dropped       <= 1'b0;
       case (state)
         S_IDLE: begin
-          point       <= '0;
           slope_ready <= frame_allowed;
           if (take) begin
             state       <= S_LOAD;
-            point       <= 12'd1;
             slope_ready <= 1'b1;
             frame_start <= 1'b1;
             if (slope_last) begin
               state       <= S_DRAIN;
               slope_ready <= 1'b0;
-              drop_point  <= '0;
               dropped     <= 1'b1;
             end
           end
         end
         S_LOAD: begin
           if (take) begin
-            point <= point + 12'd1;
             if (point_last && slope_last) begin
               state         <= S_IDLE;
               slope_ready   <= 1'b0;
@@ -109,7 +104,6 @@ module ftr_slope_in (
             end else if (slope_last) begin
               state       <= S_DRAIN;
               slope_ready <= 1'b0;
-              drop_point  <= point;
               dropped     <= 1'b1;
             end
           end
@@ -117,12 +111,10 @@ module ftr_slope_in (
         S_DRAIN: begin
           // the masking pipeline empties before the zero fill starts
           if (!word_valid[1] && !word_valid[2] && !word_valid[3]) begin
-            state       <= S_FLUSH;
-            flush_count <= '0;
+            state <= S_FLUSH;
           end
         end
         S_FLUSH: begin
-          flush_count <= flush_count + 10'd1;
           if (flush_count == 10'h3ff) begin
             state         <= S_IDLE;
             load_finished <= 1'b1;
@@ -137,6 +129,50 @@ module ftr_slope_in (
         end
         default: begin
           state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Point and fill counters. In idle they are clocked only while a word can arrive or point
+  // still has to return to 0, which it does in the first idle cycle after a zero fill.
+  ftr_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     ((state != S_IDLE) || slope_ready || (point != 12'd0)),
+    .test_enable(scan_en),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point       <= '0;
+      drop_point  <= '0;
+      flush_count <= '0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          point <= take ? 12'd1 : 12'd0;
+          if (take && slope_last) begin
+            drop_point <= '0;
+          end
+        end
+        S_LOAD: begin
+          if (take) begin
+            point <= point + 12'd1;
+            if (slope_last && !point_last) begin
+              drop_point <= point;
+            end
+          end
+        end
+        S_DRAIN: begin
+          if (!word_valid[1] && !word_valid[2] && !word_valid[3]) begin
+            flush_count <= '0;
+          end
+        end
+        S_FLUSH: begin
+          flush_count <= flush_count + 10'd1;
+        end
+        default: begin
         end
       endcase
     end
@@ -160,11 +196,42 @@ module ftr_slope_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage is clocked only when the stage before it holds a word. Stage 1 goes by
+  // slope_ready, which covers every take and keeps slope_valid off the gate's enable.
+  logic [3:1] stage_clk;
+
+  ftr_clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (slope_ready),
+    .test_enable(scan_en),
+    .gclk       (stage_clk[1])
+  );
+
+  ftr_clock_gate u_stage2_gate (
+    .clk        (clk),
+    .enable     (word_valid[1]),
+    .test_enable(scan_en),
+    .gclk       (stage_clk[2])
+  );
+
+  ftr_clock_gate u_stage3_gate (
+    .clk        (clk),
+    .enable     (word_valid[2]),
+    .test_enable(scan_en),
+    .gclk       (stage_clk[3])
+  );
+
+  always_ff @(posedge stage_clk[1]) begin
     word_data[1]  <= slope_data;
     word_point[1] <= point;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     word_data[2]  <= word_data[1];
     word_point[2] <= word_point[1];
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
     word_data[3]  <= word_data[2];
     word_point[3] <= word_point[2];
   end

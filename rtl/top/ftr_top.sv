@@ -287,6 +287,7 @@ module ftr_top (
   ftr_slope_in u_slope_in (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .slope_valid  (slope_valid),
     .slope_ready  (slope_ready),
     .slope_data   (slope_data),
