@@ -9,6 +9,7 @@
 module ftr_reg_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // request from the reg_clk front end
   input  logic        req_async,
@@ -125,10 +126,17 @@ module ftr_reg_core (
   assign mask_rd   = deciding && is_mask && !hold_we;
   assign mask_wr   = deciding && is_mask && hold_we;
 
-  always_ff @(posedge clk) begin
-    if (deciding && is_weight && hold_we && !weight_high) begin
-      staging <= hold_wdata;
-    end
+  logic staging_clk;
+
+  ftr_clock_gate u_staging_gate (
+    .clk        (clk),
+    .enable     (deciding && is_weight && hold_we && !weight_high),
+    .test_enable(scan_en),
+    .gclk       (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging <= hold_wdata;
   end
 
   // service
@@ -141,11 +149,7 @@ module ftr_reg_core (
       hold          <= 1'b0;
       refused       <= 1'b0;
       dropped_flag  <= 1'b0;
-      frame_count   <= '0;
     end else begin
-      if (frame_end) begin
-        frame_count <= frame_count + 32'd1;
-      end
       case (state)
         C_IDLE: begin
           if (req && !ack) begin
@@ -202,16 +206,41 @@ module ftr_reg_core (
     end
   end
 
+  // frame counter
+  logic count_clk;
+
+  ftr_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (frame_end),
+    .test_enable(scan_en),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 32'd1;
+    end
+  end
+
   // read data, held while ack is up
-  always_ff @(posedge clk) begin
+  logic rdata_clk;
+
+  ftr_clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (state == C_DECIDE || state == C_READ3),
+    .test_enable(scan_en),
+    .gclk       (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (state == C_DECIDE) begin
       rdata <= (refuse || is_weight || is_mask || hold_we) ? 32'd0 : register_value;
-    end else if (state == C_READ3) begin
-      if (read_was_mask) begin
-        rdata <= {16'd0, mask_rdata};
-      end else begin
-        rdata <= weight_high ? weight_rdata[63:32] : weight_rdata[31:0];
-      end
+    end else if (read_was_mask) begin
+      rdata <= {16'd0, mask_rdata};
+    end else begin
+      rdata <= weight_high ? weight_rdata[63:32] : weight_rdata[31:0];
     end
   end
 

@@ -8,6 +8,7 @@
 module ftr_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
 
   // host side
   input  logic        reg_req,
@@ -49,10 +50,9 @@ module ftr_reg_port (
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      state     <= F_IDLE;
-      core_req  <= 1'b0;
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+      state    <= F_IDLE;
+      core_req <= 1'b0;
+      reg_ack  <= 1'b0;
     end else begin
       case (state)
         F_IDLE: begin
@@ -63,10 +63,9 @@ module ftr_reg_port (
         end
         F_WAIT: begin
           if (ack_sync) begin
-            state     <= F_ACK;
-            core_req  <= 1'b0;
-            reg_ack   <= 1'b1;
-            reg_rdata <= core_rdata;
+            state    <= F_ACK;
+            core_req <= 1'b0;
+            reg_ack  <= 1'b1;
           end
         end
         F_ACK: begin
@@ -82,13 +81,38 @@ module ftr_reg_port (
     end
   end
 
-  // hold registers, no reset
-  always_ff @(posedge reg_clk) begin
-    if (accept) begin
-      hold_we    <= reg_we;
-      hold_addr  <= reg_addr;
-      hold_wdata <= reg_wdata;
+  // read data, taken with the synchronized acknowledge
+  logic rdata_clk;
+
+  ftr_clock_gate u_rdata_gate (
+    .clk        (reg_clk),
+    .enable     (state == F_WAIT && ack_sync),
+    .test_enable(scan_en),
+    .gclk       (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= core_rdata;
     end
+  end
+
+  // hold registers, no reset
+  logic hold_clk;
+
+  ftr_clock_gate u_hold_gate (
+    .clk        (reg_clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gclk       (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_we    <= reg_we;
+    hold_addr  <= reg_addr;
+    hold_wdata <= reg_wdata;
   end
 
 endmodule

@@ -451,6 +451,7 @@ module ftr_top (
   ftr_reg_port u_reg_port (
     .reg_clk   (reg_clk),
     .reg_rst_n (reg_rst_sync_n),
+    .scan_en   (scan_en),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
@@ -468,6 +469,7 @@ module ftr_top (
   ftr_reg_core u_reg_core (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .req_async      (core_req),
     .ack            (core_ack),
     .hold_we        (hold_we),
