@@ -12,6 +12,7 @@
 module ftr_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // frame control
   input  logic        frame_start,
@@ -224,31 +225,86 @@ module ftr_seq (
   // cycle counters
   logic [19:0] iter_count;
   logic [19:0] work_count;
+  logic [19:0] iter_next;
+  logic [19:0] work_next;
   logic [19:0] iter_max;
   logic        iteration_ends;
+  logic        workload_begins;
 
-  assign iteration_ends   = (state == Q_RUN) && all_done && last_step;
+  assign iteration_ends  = (state == Q_RUN) && all_done && last_step;
+  assign workload_begins = iteration_begins && seq_first;
 
   function automatic logic [19:0] saturating_increment(input logic [19:0] value);
     return (value == 20'hfffff) ? value : value + 20'd1;
   endfunction
 
+  always_comb begin
+    iter_next = iteration_begins ? 20'd1 : saturating_increment(iter_count);
+    work_next = workload_begins ? 20'd1 : saturating_increment(work_count);
+  end
+
+  // The counters' upper 16 bits change only on a carry out of the low four or a restart,
+  // and are clocked only then.
+  logic iter_high_clk;
+  logic work_high_clk;
+  logic result_clk;
+
+  ftr_clock_gate u_iter_high_gate (
+    .clk        (clk),
+    .enable     ((iter_count[3:0] == 4'hf) || iteration_begins),
+    .test_enable(scan_en),
+    .gclk       (iter_high_clk)
+  );
+
+  ftr_clock_gate u_work_high_gate (
+    .clk        (clk),
+    .enable     ((work_count[3:0] == 4'hf) || workload_begins),
+    .test_enable(scan_en),
+    .gclk       (work_high_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      iter_count      <= '0;
-      work_count      <= '0;
+      iter_count[3:0] <= '0;
+      work_count[3:0] <= '0;
+    end else begin
+      iter_count[3:0] <= iter_next[3:0];
+      work_count[3:0] <= work_next[3:0];
+    end
+  end
+
+  always_ff @(posedge iter_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iter_count[19:4] <= '0;
+    end else begin
+      iter_count[19:4] <= iter_next[19:4];
+    end
+  end
+
+  always_ff @(posedge work_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_count[19:4] <= '0;
+    end else begin
+      work_count[19:4] <= work_next[19:4];
+    end
+  end
+
+  // results, clocked when the workload starts and when an iteration ends
+  ftr_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (iteration_ends || workload_begins),
+    .test_enable(scan_en),
+    .gclk       (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       iter_max        <= '0;
       iter_cycles     <= '0;
       workload_cycles <= '0;
     end else begin
-      iter_count <= saturating_increment(iter_count);
-      work_count <= saturating_increment(work_count);
-      if (iteration_begins) begin
-        iter_count <= 20'd1;
-      end
-      if (iteration_begins && seq_first) begin
-        work_count <= 20'd1;
-        iter_max   <= '0;
+      if (workload_begins) begin
+        iter_max <= '0;
       end
       if (iteration_ends) begin
         if (iter_count > iter_max) begin

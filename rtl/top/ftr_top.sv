@@ -246,6 +246,7 @@ module ftr_top (
   ftr_seq u_seq (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .frame_start    (frame_start),
     .load_finished  (load_finished),
     .load_good      (load_good),
