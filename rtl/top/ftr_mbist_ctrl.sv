@@ -116,10 +116,17 @@ module ftr_mbist_ctrl (
   end
 
   // The TAP keeps the mask stable for many clk cycles after its request rises.
-  always_ff @(posedge clk) begin
-    if (state == M_IDLE && req_sync && !req_seen) begin
-      inject_q <= inject;
-    end
+  logic inject_clk;
+
+  ftr_clock_gate u_inject_gate (
+    .clk        (clk),
+    .enable     (state == M_IDLE && req_sync && !req_seen),
+    .test_enable(scan_en),
+    .gclk       (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
+    inject_q <= inject;
   end
 
   assign active = (state != M_IDLE);
