@@ -10,6 +10,7 @@ module ftr_mask_store (
   input  logic [7:0]  port_addr,
   input  logic [15:0] port_wdata,
 
+  input  logic        load_ready,
   input  logic        load_rd,
   input  logic [7:0]  load_addr,
 
@@ -25,8 +26,9 @@ module ftr_mask_store (
 );
 
   // SRAM pin registers, without reset so that a core reset cannot cut a write short. The
-  // address and data registers are clocked only with a request, since the macro ignores
-  // them in other cycles.
+  // address and data registers are clocked only when a request may come, since the macro
+  // ignores them in other cycles. load_ready is high with every load_rd and stands in for
+  // it on the gate, which keeps slope_valid off the gate's enable.
   logic        rd_en;
   logic [7:0]  rd_addr;
   logic        wr_en;
@@ -41,7 +43,7 @@ module ftr_mask_store (
 
   ftr_clock_gate u_pin_gate (
     .clk        (clk),
-    .enable     (port_rd || port_wr || load_rd || edge_rd),
+    .enable     (port_rd || port_wr || load_ready || edge_rd),
     .test_enable(scan_en),
     .gclk       (pin_clk)
   );

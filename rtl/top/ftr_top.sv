@@ -532,6 +532,7 @@ module ftr_top (
     .port_wr    (port_mask_wr),
     .port_addr  (port_mask_addr),
     .port_wdata (port_mask_wdata),
+    .load_ready (slope_ready),
     .load_rd    (load_mask_rd),
     .load_addr  (load_mask_addr),
     .edge_rd    (edge_active && edge_mask_rd),
