@@ -3,12 +3,14 @@ module ftr_mask_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_clk,
+  input  logic        scan_en,
 
   input  logic        port_rd,
   input  logic        port_wr,
   input  logic [7:0]  port_addr,
   input  logic [15:0] port_wdata,
 
+  input  logic        load_ready,
   input  logic        load_rd,
   input  logic [7:0]  load_addr,
 
@@ -23,17 +25,31 @@ module ftr_mask_store (
   output logic        bist_fail
 );
 
-  // SRAM pin registers, without reset so that a core reset cannot cut a write short
+  // SRAM pin registers, without reset so that a core reset cannot cut a write short. The
+  // address and data registers are clocked only when a request may come, since the macro
+  // ignores them in other cycles. load_ready is high with every load_rd and stands in for
+  // it on the gate, which keeps slope_valid off the gate's enable.
   logic        rd_en;
   logic [7:0]  rd_addr;
   logic        wr_en;
   logic [7:0]  wr_addr;
   logic [15:0] wr_data;
+  logic        pin_clk;
 
   always_ff @(posedge clk) begin
-    rd_en   <= port_rd || load_rd || edge_rd;
+    rd_en <= port_rd || load_rd || edge_rd;
+    wr_en <= port_wr;
+  end
+
+  ftr_clock_gate u_pin_gate (
+    .clk        (clk),
+    .enable     (port_rd || port_wr || load_ready || edge_rd),
+    .test_enable(scan_en),
+    .gclk       (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     rd_addr <= load_rd ? load_addr : (edge_rd ? edge_addr : port_addr);
-    wr_en   <= port_wr;
     wr_addr <= port_addr;
     wr_data <= port_wdata;
   end
@@ -48,6 +64,7 @@ module ftr_mask_store (
 
   ftr_sram_256x16 u_sram (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rd_en    (rd_en),
     .rd_addr  (rd_addr),
     .wr_en    (wr_en),

@@ -246,6 +246,7 @@ module ftr_top (
   ftr_seq u_seq (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .frame_start    (frame_start),
     .load_finished  (load_finished),
     .load_good      (load_good),
@@ -287,6 +288,7 @@ module ftr_top (
   ftr_slope_in u_slope_in (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .slope_valid  (slope_valid),
     .slope_ready  (slope_ready),
     .slope_data   (slope_data),
@@ -348,6 +350,7 @@ module ftr_top (
   ftr_xbar u_xbar (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .route_enable(route_enable),
     .xo_valid    (xo_valid),
     .xo_dest     (xo_dest),
@@ -364,6 +367,7 @@ module ftr_top (
   ftr_phase_out u_phase_out (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .read_select(read_select),
     .xo_valid   (xo_valid),
     .xo_data0   (xo_data0),
@@ -448,6 +452,7 @@ module ftr_top (
   ftr_reg_port u_reg_port (
     .reg_clk   (reg_clk),
     .reg_rst_n (reg_rst_sync_n),
+    .scan_en   (scan_en),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
@@ -465,6 +470,7 @@ module ftr_top (
   ftr_reg_core u_reg_core (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .req_async      (core_req),
     .ack            (core_ack),
     .hold_we        (hold_we),
@@ -501,6 +507,7 @@ module ftr_top (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .bist_clk   (bist_clk),
+    .scan_en    (scan_en),
     .wt_req     (wt_req),
     .wt_addr    (wt_addr),
     .wt_data    (wt_data),
@@ -520,10 +527,12 @@ module ftr_top (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .bist_clk   (bist_clk),
+    .scan_en    (scan_en),
     .port_rd    (port_mask_rd),
     .port_wr    (port_mask_wr),
     .port_addr  (port_mask_addr),
     .port_wdata (port_mask_wdata),
+    .load_ready (slope_ready),
     .load_rd    (load_mask_rd),
     .load_addr  (load_mask_addr),
     .edge_rd    (edge_active && edge_mask_rd),
