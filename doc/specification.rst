@@ -668,6 +668,35 @@ The modes are ``func`` (scan_en and test_mode low), ``shift`` (scan_en and test_
 resets held inactive, clk and reg_clk at 25 MHz, tap_tck at 10 MHz) and ``mbist`` (as func,
 with the SRAMs on their BIST ports).
 
+Clock gates
+-----------
+
+Registers that hold their value on most cycles sit behind clock gates (``ftr_clock_gate``),
+one for each load condition. A gate's enable is the register group's load condition, or a
+condition that covers every load whose value is used, and reset opens it wherever the group has
+a synchronous reset. scan_en opens every gate. The groups are the following.
+
+=========  ===================================================================================
+level      gated register groups
+=========  ===================================================================================
+ftr_part   datapath (open while a pass uses it), MBIST engines (open during a run), each bank's
+           read data (after a read) and write data (before a write), the load word (with
+           xi_valid), the edge-update point line (while it holds a point), and behind the
+           datapath gate the P0 line (while a stage may hold a P0 word), the filter weights,
+           the pending filter operands and the filter results (on their loads)
+ftr_top    edge lanes (BOUNDARY to EDGE), MBIST engines, the weight store's address, data,
+           output and bus registers, the mask store's address and data, each destination's
+           exchange data, the phase FIFO with its capture and output registers, the slope
+           pipeline and framing counters, the register port's staging, read data, frame count
+           and hold registers, the sequencer's results and the upper bits of its cycle
+           counters, and the MBIST inject mask
+=========  ===================================================================================
+
+A partition has 16 gates and the top 34. No gate's enable is formed from slope_valid or
+phase_ready, the two inputs with the least time at the hand-off. The exchange outputs xo_data0
+and xo_data1 still load every cycle, so that the partition's outputs stay as they were in every
+cycle.
+
 Resets
 ------
 

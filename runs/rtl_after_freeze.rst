@@ -82,3 +82,49 @@ build of the same bench, the overrun run stops with 25 errors, the first of them
    ERROR 37316.9 ns: overrun before a hold: slope_ready high 1 cycle(s) after word 4095, expected low for 9 cycles
 
 Not run: gate simulation of the overrun run, which needs the synthesized and routed top.
+
+Clock gates on held registers (release 1.3)
+-------------------------------------------
+
+Reason: the power breakdown of release 1.2 (runs/power_1.rst). In the partition 629 flops were
+clocked on more than half the cycles and toggled on fewer than one cycle in 20, taking 3.0 of
+its 41.2 mW, and the bank write-data registers loaded every cycle for writes on 47% of them. At
+the top the figure was 1,635 flops and 8.2 of its own 18.1 mW.
+
+Change: each such register group now has a clock gate of its own behind ``ftr_clock_gate``,
+with scan_en as the test enable (specification, "Clock gates"). In the partition these are each
+bank's read data (enable rd_pending, as before) and write data (the bank's next write enable,
+since the macro reads A_DIN only when it writes), the load word (xi_valid, which a LOAD write
+follows), the edge-update point line (while a point is in it, or in reset), and behind the
+datapath gate the P0 line, the filter weights, the pending operands and the filter results. The
+P0 line shifts only while a new 6-bit register p0_live marks a stage that may hold a P0 word, or
+in reset, which sets every mark. Every unmarked stage holds zero, so the line's contents are
+those of release 1.2 in every cycle. The weights, pending operands and filter results keep their
+old load conditions (weight_load, cap_filter_x, op3 = OP_FILTER_Y). The partition has 734 gated
+flops under 14 new gates, and 2,105 flops in all with p0_live.
+
+In the top the weight store's read address, write address and data, output and bus registers,
+the mask store's address and data, each destination's xi data, the phase FIFO with its write
+pointer, capture and output registers, the slope pipeline's three stages and its framing
+counters, the register port's staging, read data, frame count and hold registers, the
+sequencer's results and the upper 16 bits of its two cycle counters, and the MBIST inject mask
+have gates, 1,628 flops under 32 new gates. Each gate takes the group's load condition or one
+that covers every load whose value is used, and none is formed from slope_valid or phase_ready.
+The mask store's gate takes slope_ready in place of the slope input's read for that reason. The
+slope pipeline's stages became packed arrays, so their flops are now named word_data[n] and
+word_point[n], and six enable flops took the name of the gate pin they drive
+(u_phase_out.u_write_gate.enable for word_valid, for example). No configuration or flow pattern
+names them.
+
+No port, SRAM enable or cycle count changed. Synthesis gives the partition 19,631 cells (19,885
+in release 1.2) and 16 gates, and the top 13,873 cells (15,510) and 34 gates, with the same
+3,434 flops.
+
+Seen: sign-off's design, bench, coverage and mutants checks passed at both levels on each
+level's changes (``--only lock,design,bench,coverage,mutants``), with the bench as locked at
+release 1.2. The workload run still gives ITER_CYCLES 15,664 and WORKLOAD_CYCLES 30,249. A trace
+of every partition output and SRAM access (enables, address, write data) matched release 1.2's
+RTL in every cycle of all seven bench runs, and one of every top output, partition input, SRAM
+enable, BIST pin and used address or data word in all six top runs. That trace harness was a
+scratch build and is not in the repository. The netlist simulations (scan shift, four-state,
+MBIST through the TAP) run on the routed netlists of the release run.

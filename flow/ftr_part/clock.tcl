@@ -32,6 +32,9 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Gated branches within 0.08 ns of the latest one
+pad_clock_gates 0.08
+
 # Banks clocked 0.6 ns ahead of their registers, which gives the read path the time that
 # the SRAMs' clock-to-output takes and covers their input hold at the slow corner
 foreach bank $banks {

@@ -154,6 +154,9 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 
+# Gated branches within 0.08 ns of the latest one
+pad_clock_gates 0.08
+
 # Trunks: the port feeds a buffer under the pin, which runs down the P1/T channel to the
 # root chain and the root at mid-height. From the root, a branch runs east to the top's
 # register tree and one to each partition's clock pin; P0's branch crosses P1 and P3's

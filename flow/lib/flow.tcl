@@ -394,6 +394,86 @@ proc clock_cell {name master x y input output} {
   return $cell
 }
 
+# Clock gates whose registers arrive early get delay cells in front of their clock pin, until
+# every gated branch of clk is within the tolerance of the branch that was latest before any
+# padding, at the slow corner.
+# The tree builder balances a gate's subtree against the gate's own clock pin, so registers
+# behind a gate came 0.31 to 0.42 ns ahead of the ungated ones in the first partition with
+# gates on its held registers. A branch behind a gate whose own branch is early is left to its
+# parent's padding first.
+proc pad_clock_gates {tolerance {limit 40}} {
+  set block [ord::get_db_block]
+  set padded 0
+  set done {}
+  while {$padded < $limit} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set branches {}
+    dict for {pin corners} $pins {
+      dict lappend branches [clock_branch [sta::sta_to_db_pin $pin]] [expr {1e9 * [dict get $corners slow]}]
+    }
+    set highest 0.0
+    dict for {branch times} $branches {
+      dict set branches $branch [mean $times]
+      set highest [expr {max($highest, [mean $times])}]
+    }
+    # The target is the latest branch before any padding, so that padding never chases itself
+    if {![info exists latest]} {
+      set latest $highest
+    }
+    set gate ""
+    set earliest $latest
+    dict for {branch value} $branches {
+      if {$branch eq "port" || $branch in $done || $value >= $latest - $tolerance || $value >= $earliest} continue
+      set gate $branch
+      set earliest $value
+    }
+    if {$gate eq ""} break
+    while 1 {
+      set parent [clock_branch [[$block findInst $gate] findITerm CLK]]
+      if {$parent eq "port" || $parent in $done || ![dict exists $branches $parent] ||
+          [dict get $branches $parent] >= $latest - $tolerance} break
+      set gate $parent
+    }
+
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] x y
+    set input [[$inst findITerm CLK] getNet]
+    set name [string map {\\ "" [ _ ] _ . _} $gate]_clock_delay_$padded
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    [$inst findITerm CLK] connect $delayed
+    set cell [clock_cell $name sg13g2_buf_2 $x $y $input $delayed]
+    set before [dict get $branches $gate]
+    foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      lassign [::clock_arrival::measure clk] name pins means
+      set times {}
+      dict for {pin corners} $pins {
+        if {[clock_branch [sta::sta_to_db_pin $pin]] eq $gate} {
+          lappend times [expr {1e9 * [dict get $corners slow]}]
+        }
+      }
+      if {[mean $times] <= $latest + $tolerance / 2} break
+    }
+    # Even the shortest cell overshoots: the gate stays as it was
+    if {[mean $times] > $latest + $tolerance / 2} {
+      [$inst findITerm CLK] connect $input
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $delayed
+      lappend done $gate
+      puts [format "%s: %.3f ns against %.3f ns, no delay cell fits" $gate $before $latest]
+      continue
+    }
+    puts [format "%s: %.3f to %.3f ns against %.3f ns, %s" $gate $before [mean $times] $latest \
+      [[$cell getMaster] getName]]
+    incr padded
+  }
+  puts "clock gate delay cells: $padded"
+  return $padded
+}
+
 # A macro's clock pins join the ungated tree so that they arrive the advance ahead of the
 # mean of the registers at the macro's pins, at the slow corner. A buffer beside the tree net
 # that fits best drives them, and delay cells in front of it make up what is missing.
