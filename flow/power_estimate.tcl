@@ -4,6 +4,8 @@
 # the sign-off run's activity annotation has them, applied to every pin it names outside the
 # clock network; the clock network and any pin it doesn't name take the propagated activity.
 # SPEF is read when given, else the wires are estimated from placement or global routing.
+# Pins are matched by name, so the activity serves only the netlist that it was taken on: a new
+# synthesis renames the unnamed cells and the estimate is then meaningless.
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "ftr_part"}]
 source [file dirname [info script]]/$level/setup.tcl
 set corners [list [env_or CORNER typ]]
