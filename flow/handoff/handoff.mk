@@ -37,10 +37,11 @@ HANDOFF_TCL := flow/handoff/setup.tcl $(wildcard flow/lib/*.tcl)
 # Environment of the OpenROAD sessions on the top. CORNER in the SPEF's name stands for the
 # kit's corner name.
 HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP_SIGNOFF)/parasitics/CORNER.spef
-handoff_session = TOP_DB=$(HANDOFF_TOP_DIR)/final.odb PART_VIEWS=$(PART)/views SDC=$(TOP_SDC) TOP_RUN=$(TOP_RUN) \
-  TOP_SPEF=$(HANDOFF_TOP_SPEF) OUT=$@
+handoff_inputs = TOP_DB=$(HANDOFF_TOP_DIR)/final.odb PART_VIEWS=$(PART)/views SDC=$(TOP_SDC) TOP_RUN=$(TOP_RUN) \
+  TOP_SPEF=$(HANDOFF_TOP_SPEF)
+handoff_session = $(handoff_inputs) OUT=$@
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-driving-cell
 handoff: $(HANDOFF_TOP_FILES) $(HANDOFF_PART_FILES)
 	$(PYTHON_EXE) flow/handoff/manifest.py --out $(HANDOFF)/MANIFEST.txt \
 	  --level ftr_top:$(TOP_RUN):$(HANDOFF_TOP_DIR)/final.odb --level ftr_part:$(PART_RUN):$(PART)/final.odb \
@@ -149,3 +150,22 @@ handoff-check:
 	  done; \
 	done; \
 	exit $$status
+
+# The clk arcs of the top's func Liberty at one corner, written as the hand-off writes it and
+# again with the constraints' driving cell (sg13g2_buf_4) on the clock ports, and compared arc by
+# arc. It reads the database, the partition's views and the extraction that make handoff reads
+# (HANDOFF_TOP_DIR, PART, HANDOFF_TOP_SPEF) where they are, and builds nothing of the hand-off.
+HANDOFF_DRIVE_CORNER ?= slow
+handoff_drive = $(HANDOFF)/check/ftr_top_$(HANDOFF_DRIVE_CORNER)
+handoff-driving-cell:
+	mkdir -p $(HANDOFF)/check
+	rm -f $(handoff_drive)_undriven.lib $(handoff_drive)_driven.lib $(handoff_drive)_driving_cell.rpt
+	$(handoff_inputs) CORNER=$(HANDOFF_DRIVE_CORNER) SIGNOFF_MODE=func OUT=$(handoff_drive)_undriven.lib \
+	  $(OPENROAD) -log $(handoff_drive)_undriven.log flow/handoff/liberty.tcl
+	$(handoff_inputs) CORNER=$(HANDOFF_DRIVE_CORNER) SIGNOFF_MODE=func OUT=$(handoff_drive)_driven.lib \
+	  $(OPENROAD) -log $(handoff_drive)_driven.log flow/handoff/driving_cell.tcl
+	cmp -s $(handoff_drive)_undriven.lib $(HANDOFF_TOP)/ftr_top_$(HANDOFF_DRIVE_CORNER).lib \
+	  && echo "the view without driving cell is the hand-off's ftr_top_$(HANDOFF_DRIVE_CORNER).lib" \
+	  || echo "the view without driving cell differs from $(HANDOFF_TOP)/ftr_top_$(HANDOFF_DRIVE_CORNER).lib or that is missing"
+	$(PYTHON_EXE) flow/handoff/clock_arc_shift.py --before $(handoff_drive)_undriven.lib \
+	  --after $(handoff_drive)_driven.lib --clock clk --out $(handoff_drive)_driving_cell.rpt
