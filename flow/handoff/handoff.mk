@@ -128,11 +128,14 @@ $(HANDOFF_PART)/ftr_part_supply.rst: $(HANDOFF_LOGS)/ftr_part_em.json flow/hando
 	$(PYTHON_EXE) flow/handoff/supply_report.py --level ftr_part --run $(PART_RUN) --database $(PART)/final.odb \
 	  --signoff $(SIGNOFF_DIR)/ftr_part --em $< --out $@
 
-# The top's views read back by themselves: the manifest against its files, the LEF's outline
-# and pins against the released pin table, then the LEF and the Liberty of func and of shift at
-# slow and at fast, one corner and mode a session, under a wrapper that instantiates ftr_top.
-# It builds nothing of the hand-off, so a missing view fails it. Every step runs even when an
-# earlier one fails.
+# The views read back by themselves: the manifest against its files, the top LEF's outline and
+# pins against the released pin table, then the top's LEF with the Liberty of func and of shift at
+# each corner, one corner and mode a session, under a wrapper that instantiates ftr_top. Each
+# mode's SDC is then read in full on ftr_top.v linked on the partition's LEF and Liberty, with
+# the top's extraction at every corner, and ftr_part.v with its own. Last, both GDS files against
+# their LEF outlines and the partitions in the top's GDS against the partition's. It builds
+# nothing of the hand-off, so a missing view fails it. Every step runs even when an earlier one
+# fails.
 handoff-check:
 	mkdir -p $(HANDOFF)/check
 	rm -f $(HANDOFF)/check/ftr_top_wrapper.v
@@ -142,13 +145,25 @@ handoff-check:
 	$(PYTHON_EXE) flow/handoff/wrapper.py --lef $(HANDOFF_TOP)/ftr_top.lef --out $(HANDOFF)/check/ftr_top_wrapper.v \
 	  || status=1; \
 	for mode in func shift; do \
-	  for corner in slow fast; do \
+	  for corner in $(HANDOFF_CORNERS); do \
 	    view=$$(test $$mode = func && echo $$corner || echo $${mode}_$$corner); \
 	    CORNER=$$corner SIGNOFF_MODE=$$mode VIEWS=$(HANDOFF_TOP) WRAPPER=$(HANDOFF)/check/ftr_top_wrapper.v \
 	      REPORT=$(HANDOFF)/check/ftr_top_$$view.rpt \
 	      $(OPENROAD) -log $(HANDOFF)/check/ftr_top_$$view.log flow/handoff/check.tcl || status=1; \
 	  done; \
 	done; \
+	for mode in $(HANDOFF_MODES); do \
+	  LEVEL=ftr_top SIGNOFF_MODE=$$mode VIEWS=$(HANDOFF_TOP) PART_VIEWS=$(HANDOFF_PART) \
+	    REPORT=$(HANDOFF)/check/ftr_top_netlist_$$mode.rpt \
+	    $(OPENROAD) -log $(HANDOFF)/check/ftr_top_netlist_$$mode.log flow/handoff/check_netlist.tcl || status=1; \
+	done; \
+	LEVEL=ftr_part PART_VIEWS=$(HANDOFF_PART) REPORT=$(HANDOFF)/check/ftr_part_netlist.rpt \
+	  $(OPENROAD) -log $(HANDOFF)/check/ftr_part_netlist.log flow/handoff/check_netlist.tcl || status=1; \
+	$(PYTHON_EXE) checks/outline.py ftr_top:$(HANDOFF_TOP)/ftr_top.gds:$(HANDOFF_TOP)/ftr_top.lef \
+	  ftr_part:$(HANDOFF_PART)/ftr_part.gds:$(HANDOFF_PART)/ftr_part.lef > $(HANDOFF)/check/outline.txt || status=1; \
+	grep -E '^(PASS|FAIL|  error)' $(HANDOFF)/check/outline.txt; \
+	$(PYTHON_EXE) flow/handoff/gds_partitions.py --top $(HANDOFF_TOP)/ftr_top.gds --part $(HANDOFF_PART)/ftr_part.gds \
+	  || status=1; \
 	exit $$status
 
 # The clk arcs of the top's func Liberty at one corner, written as the hand-off writes it and
