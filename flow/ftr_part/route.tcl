@@ -356,7 +356,12 @@ if {$step eq "global"} {
     repair_design_free $test_controls
   }
   buffer_bank_outputs $bank_output_share
-  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
+  # Setup by resizing and pin swaps alone. This session has no global routing, and the
+  # resizer's rebuffering reads the global router's pin grid: with a buffering move the first
+  # partition with clock gates on its held registers stopped in a segmentation fault in
+  # GlobalRouter::getPinGridPositions, from setup -0.089 ns (clean run 9).
+  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
   if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
     repair_timing_free $test_controls -hold -hold_margin 0.05
   }
