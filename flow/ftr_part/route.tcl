@@ -348,6 +348,13 @@ if {$step eq "global"} {
   global_connect
   routing_adjustments
   read_parasitics $build_dir/route.spef
+
+  # The resizer reports every net that it changes to the global router, which must have been
+  # started: without the start, clean run 9's ECO stopped at its first resize and at its first
+  # buffer in segmentation faults in GlobalRouter::addDirtyNet and getPinGridPositions. The
+  # incremental routing that ends it is not used, since eco_route routes the changed nets
+  # afresh.
+  global_route -start_incremental
   puts [format "ECO: repair from setup %.3f ns at slow, hold %.3f ns at fast" \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
   # Electrical and hold repair only where they are missed, so that the routed level changes
@@ -356,12 +363,7 @@ if {$step eq "global"} {
     repair_design_free $test_controls
   }
   buffer_bank_outputs $bank_output_share
-  # Setup by resizing and pin swaps alone. This session has no global routing, and the
-  # resizer's rebuffering reads the global router's pin grid: with a buffering move the first
-  # partition with clock gates on its held registers stopped in a segmentation fault in
-  # GlobalRouter::getPinGridPositions, from setup -0.089 ns (clean run 9).
-  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
   if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
     repair_timing_free $test_controls -hold -hold_margin 0.05
   }
@@ -386,6 +388,7 @@ if {$step eq "global"} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  global_route -end_incremental
 
   # Padding was for legalization only: the routed cells' own check doesn't take it
   set_placement_padding -global -left 0 -right 0
