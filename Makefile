@@ -215,6 +215,16 @@ fourstate:
 mbistsim:
 	$(PYTHON_EXE) tests/netlist/mbist.py --top-netlist $(TOP_NETLIST) --part-netlist $(PART_NETLIST)
 
+# The RTL against release 1.2's in lock-step under random traffic, resets, MBIST and scan
+# bursts; lockstep-fault plants LOCKSTEP_FAULT in a copy and passes only if the run then fails
+LOCKSTEP_FAULT ?= mask_pins
+.PHONY: lockstep lockstep-fault
+lockstep:
+	THREADS=$(THREADS) tests/lockstep/run.sh
+
+lockstep-fault:
+	! THREADS=$(THREADS) SEEDS=1 FAULT=$(LOCKSTEP_FAULT) tests/lockstep/run.sh
+
 # Partition through placement with the flow checks, for CI
 ci-flow: check-part
 
