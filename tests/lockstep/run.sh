@@ -7,7 +7,7 @@ threads=${THREADS:-4}
 cycles=${CYCLES:-600000}
 seeds=${SEEDS:-"1 2"}
 fault=${FAULT:-}
-release=${RELEASE:-release-1.2}
+release=${RELEASE:-6b42d66}
 out=build/lockstep${fault:+/fault_$fault}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
