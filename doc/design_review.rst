@@ -397,3 +397,102 @@ block. Release 1.2's run, clean run 8 (run record "Clean run 8"), is the run tha
 column names for F2 to F4: sign-off's slack passed in every mode at both levels, the outline
 check passed on the partition, the top and the merged top, and the integration notes' edge
 clearances are its table.
+
+Review of the release 1.3 clock gates
+=====================================
+
+The clock gates that release 1.3 puts on held registers (specification, "Clock gates") were
+read by a reviewer who had not written them, against the requirements and the changed units.
+P1 to P11 are its findings and P12 to P14 those of the first layout of the change
+(runs/clean_9.rst). The lock-step test is ``make lockstep`` (tests/lockstep/): release 1.2's RTL
+and the current RTL on one random stimulus with core, register-port and TAP resets alone, MBIST
+runs, overrun bursts, register traffic and scan bursts, every top output and partition port
+compared each cycle. It passed ten seeds with no mismatch, and ``make lockstep-fault`` fails it
+on each of four planted gate faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - id
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - A gate whose test enable is not scan_en, or a flop clocked other than through gates
+       from a clock port, breaks scan shift.
+     - none found
+     - Every gate takes scan_en; every flop is clocked from clk, reg_clk or tap_tck.
+     - tests/lockstep/clock_gates.py at both levels; scan shift of all chains on clean run 9's
+       routed netlists.
+   * - P2
+     - State left by an MBIST run in a gated register that release 1.2 overwrote.
+     - none found
+     - No functional read runs during MBIST, and the gated pin, output and bus registers load
+       again before use.
+     - Lock-step runs with MBIST; MBIST through the TAP on synthesized and routed netlists.
+   * - P3
+     - A synchronous reset behind a gate that is closed in reset.
+     - none found
+     - Every group with a synchronous reset sits behind a gate whose enable holds !rst_n.
+     - Lock-step resets of each domain alone; bench run resets.
+   * - P4
+     - The overrun skip with the gated slope pipeline and counters.
+     - none found
+     - The counters' gate is open outside idle and while slope_ready is high.
+     - Lock-step overrun bursts; bench run overrun.
+   * - P5
+     - An SRAM pin register not loaded in the cycle its access is registered.
+     - none found
+     - Each gate opens on the request that registers the access.
+     - Lock-step; planted fault mask_pins.
+   * - P6
+     - A register that now holds where release 1.2 showed a new value.
+     - none found
+     - The held values are read only under their valid bits; the P0 line keeps its contents.
+     - Lock-step; planted faults edge_line and p0_line, which the locked bench also catches.
+   * - P7
+     - A gate enable unknown after reset.
+     - none found
+     - Every enable comes from reset flops or settles in the reset cycles.
+     - Four-state simulation on synthesized and routed netlists.
+   * - P8
+     - Gate enables on port paths (xi_valid, the crossbar's take) are timed to the gate's early
+       clock.
+     - minor
+     - Open, to be read on a layout that meets timing.
+     - Sign-off slack and port items.
+   * - P9
+     - 16 weak gates in the partition, four behind the datapath gate.
+     - minor
+     - Gated branches padded to the latest branch (flow/lib/flow.tcl, pad_clock_gates).
+     - Flat skew: 0.891 ns in clean run 9, over the limit (open).
+   * - P10
+     - The specification did not describe the gates.
+     - minor
+     - Specification, "Clock gates".
+     - This review.
+   * - P11
+     - With scan_en high in an RTL run without chains, the gated registers load every cycle.
+     - none
+     - Harmless in silicon; a bench must not raise scan_en in functional operation.
+     - Lock-step compares nothing while scan_en is high.
+   * - P12
+     - From a random start, an asynchronously reset counter behind a closed gate keeps its
+       random value in simulation (FRAME_COUNT read 6445006e).
+     - serious
+     - Open: the reset in the enables of gated groups with asynchronous resets.
+     - Sign-off gatesim, seed 2, failing in clean run 9.
+   * - P13
+     - A clock gate's enable from the other clock domain is held in shift, where the D pins of
+       such paths are not (hold -2.086 ns).
+     - serious
+     - Open: the shift constraints to treat those enables as the D pins.
+     - Sign-off slack, shift, failing in clean run 9.
+   * - P14
+     - Gated clock roots with up to 16 loads, and bank write registers placed beside their
+       banks (setup -1.091 ns).
+     - serious
+     - Open: a fanout split after the tree, and the write registers kept by their selection.
+     - Sign-off electrical and slack, failing in clean run 9.

@@ -14,6 +14,17 @@ by flow/gds_picture.py.
 
 ## Status
 
+**Release 1.3 (power) is in progress and not signed off.** Main holds clock gates on the held
+registers of both levels (specification, "Clock gates"), buf_2 clock-tree leaves, gated
+branches padded at their gates, the power breakdown of release 1.2 (runs/power_1.rst), power
+goals of 37.0 and 164.5 mW in the sign-off configurations, a lock-step test against release 1.2
+(`make lockstep`) and a fuller hand-off check. The first layout of these changes (development
+run of clean run 9, runs/clean_9.rst) gave 35.07 mW for the partition and 146.74 mW for the block
+at sign-off, both goals met, but failed partition setup (-1.091 ns), top hold in shift
+(-2.086 ns), clock fanout at gated roots, flat skew (0.891 ns) and gatesim from a random start
+(doc/design_review.rst, P12 to P14). Release 1.2 below remains the signed-off release, and the
+figures of this README are still release 1.2's.
+
 **Release 1.2 is commit 6b42d66** (tag release-1.2) and is **signed off** at the sign-off
 command's targets. One `make signoff THREADS=8` from a fresh clone of that commit with an empty
 build folder (clean run 8, runs/clean_8.rst, 129 minutes) built the partition (`ftr_part`,
