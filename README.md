@@ -166,8 +166,9 @@ Known weaknesses:
   for 184 cells, 16 of them with guides over 100 um beyond their pins (runs/clean_8.rst). The
   partition's ECO keeps the wires of a reconnected cell's other nets and does not use the
   incremental start; the same at the top crashed in the global router's callback during a
-  resize (runs/top_tree_1.rst). A repair_timing that resizes in the partition's ECO may meet
-  that crash, which no run has shown yet.
+  resize (runs/top_tree_1.rst). A repair_timing that resized in the partition's ECO met that
+  crash in clean run 9, and the ECO now starts the global router incrementally before its repair
+  (runs/clean_9.rst); no clean run has yet finished with that change.
 - The top's first ECO round judges hold on the resizer's estimates: in clean run 8 it left weight
   bank 1's A_DIN[21] at +0.026 ns after routing again, which the second round repaired
   (runs/top_eco_2.rst). A top whose second round leaves hold under the target has no third.
