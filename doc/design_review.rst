@@ -482,8 +482,11 @@ on each of four planted gate faults.
      - From a random start, an asynchronously reset counter behind a closed gate keeps its
        random value in simulation (FRAME_COUNT read 6445006e).
      - serious
-     - Open: the reset in the enables of gated groups with asynchronous resets.
-     - Sign-off gatesim, seed 2, failing in clean run 9.
+     - The reset of the group's domain is in the enable of every gate whose group has a reset
+       (specification, "Clock gates"). Ten gates of the top took it, and the partition's two
+       such gates (datapath and MBIST) already had it.
+     - Sign-off gatesim on the synthesized netlists of both levels; the routed netlists are
+       not yet run again.
    * - P13
      - A clock gate's enable from the other clock domain is held in shift, where the D pins of
        such paths are not (hold -2.086 ns).

@@ -673,8 +673,10 @@ Clock gates
 
 Registers that hold their value on most cycles sit behind clock gates (``ftr_clock_gate``),
 one for each load condition. A gate's enable is the register group's load condition, or a
-condition that covers every load whose value is used, and reset opens it wherever the group has
-a synchronous reset. scan_en opens every gate. The groups are the following.
+condition that covers every load whose value is used. Wherever the group has a reset,
+synchronous or asynchronous, the reset of the group's clock domain also opens the gate, so that
+the group is clocked while reset is asserted. scan_en opens every gate. The groups are the
+following.
 
 =========  ===================================================================================
 level      gated register groups

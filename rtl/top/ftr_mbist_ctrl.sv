@@ -142,7 +142,7 @@ module ftr_mbist_ctrl (
   // clock of the top's engines
   ftr_clock_gate u_bist_gate (
     .clk        (clk),
-    .enable     (active),
+    .enable     (active || !rst_n),
     .test_enable(scan_en),
     .gclk       (bist_clk)
   );

@@ -79,7 +79,7 @@ module ftr_phase_out (
   // write side, clocked only with a captured word
   ftr_clock_gate u_write_gate (
     .clk        (clk),
-    .enable     (word_valid),
+    .enable     (word_valid || !rst_n),
     .test_enable(scan_en),
     .gclk       (write_clk)
   );
@@ -102,7 +102,7 @@ module ftr_phase_out (
   // pop, to keep phase_ready off the gate's enable.
   ftr_clock_gate u_read_gate (
     .clk        (clk),
-    .enable     (fill != 5'd0),
+    .enable     ((fill != 5'd0) || !rst_n),
     .test_enable(scan_en),
     .gclk       (read_clk)
   );

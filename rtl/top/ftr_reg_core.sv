@@ -206,12 +206,13 @@ module ftr_reg_core (
     end
   end
 
-  // frame counter
+  // Frame counter. The gate also opens during reset, because a reset that is already low at
+  // time zero gives simulation no falling edge and reaches the counter only on a clock edge.
   logic count_clk;
 
   ftr_clock_gate u_count_gate (
     .clk        (clk),
-    .enable     (frame_end),
+    .enable     (frame_end || !rst_n),
     .test_enable(scan_en),
     .gclk       (count_clk)
   );

@@ -86,7 +86,7 @@ module ftr_reg_port (
 
   ftr_clock_gate u_rdata_gate (
     .clk        (reg_clk),
-    .enable     (state == F_WAIT && ack_sync),
+    .enable     ((state == F_WAIT && ack_sync) || !reg_rst_n),
     .test_enable(scan_en),
     .gclk       (rdata_clk)
   );

@@ -251,14 +251,14 @@ module ftr_seq (
 
   ftr_clock_gate u_iter_high_gate (
     .clk        (clk),
-    .enable     ((iter_count[3:0] == 4'hf) || iteration_begins),
+    .enable     ((iter_count[3:0] == 4'hf) || iteration_begins || !rst_n),
     .test_enable(scan_en),
     .gclk       (iter_high_clk)
   );
 
   ftr_clock_gate u_work_high_gate (
     .clk        (clk),
-    .enable     ((work_count[3:0] == 4'hf) || workload_begins),
+    .enable     ((work_count[3:0] == 4'hf) || workload_begins || !rst_n),
     .test_enable(scan_en),
     .gclk       (work_high_clk)
   );
@@ -292,7 +292,7 @@ module ftr_seq (
   // results, clocked when the workload starts and when an iteration ends
   ftr_clock_gate u_result_gate (
     .clk        (clk),
-    .enable     (iteration_ends || workload_begins),
+    .enable     (iteration_ends || workload_begins || !rst_n),
     .test_enable(scan_en),
     .gclk       (result_clk)
   );

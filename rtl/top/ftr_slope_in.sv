@@ -138,7 +138,7 @@ module ftr_slope_in (
   // still has to return to 0, which it does in the first idle cycle after a zero fill.
   ftr_clock_gate u_count_gate (
     .clk        (clk),
-    .enable     ((state != S_IDLE) || slope_ready || (point != 12'd0)),
+    .enable     ((state != S_IDLE) || slope_ready || (point != 12'd0) || !rst_n),
     .test_enable(scan_en),
     .gclk       (count_clk)
   );

@@ -316,7 +316,7 @@ module ftr_top (
 
   ftr_clock_gate u_edge_gate (
     .clk        (clk),
-    .enable     (edge_active),
+    .enable     (edge_active || !core_rst_n),
     .test_enable(scan_en),
     .gclk       (edge_clk)
   );
