@@ -128,3 +128,23 @@ RTL in every cycle of all seven bench runs, and one of every top output, partiti
 enable, BIST pin and used address or data word in all six top runs. That trace harness was a
 scratch build and is not in the repository. The netlist simulations (scan shift, four-state,
 MBIST through the TAP) run on the routed netlists of the release run.
+
+Reset in the enables of gated groups (release 1.3)
+--------------------------------------------------
+
+Reason: sign-off's gate-level simulation of clean run 9 from random start 2 (design review P12).
+The reset is low from time zero there, so a register with an asynchronous reset clears only at a
+clock edge in simulation, and the gate of its group was closed. FRAME_COUNT, ITER_CYCLES and
+WORKLOAD_CYCLES kept random values after power-on reset.
+
+Change: the reset of the group's own domain is ORed into the enable of every gate whose group
+has a reset (specification, "Clock gates"). Ten gates of the top took it: the frame counter, the
+slope framing counters, the sequencer's upper cycle-count bits and results, the phase FIFO's
+write and read pointers, the MBIST engines and the edge update with the core reset, and the
+register port's read data with the register port's reset. The partition's gates with a reset in
+their group (datapath, MBIST, P0 line, edge points) already had it. While reset is asserted the
+FIFO entry at write_ptr is written too, and nothing reads it, since fill is reset to zero.
+
+Seen: the bench at both levels (the cycle counts stay 15,664 and 30,249), ``make lockstep`` on
+two seeds with no mismatch, and sign-off's gatesim on the synthesized partition netlist from all
+starts (seed 2 failed before). Synthesis gives the top 13,849 cells.
