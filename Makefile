@@ -99,7 +99,9 @@ $(PART)/route.odb: $(PART)/grt.odb flow/ftr_part/route.tcl
 	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=detailed)
 $(PART)/eco.odb: $(PART)/route.odb flow/ftr_part/route.tcl
 	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=eco)
-$(PART)/final.odb: $(PART)/eco.odb flow/ftr_part/finish.tcl
+$(PART)/eco2.odb: $(PART)/eco.odb flow/ftr_part/route.tcl
+	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=eco ECO_FROM=eco ECO_TO=eco2)
+$(PART)/final.odb: $(PART)/eco2.odb flow/ftr_part/finish.tcl
 	$(call stage,flow/ftr_part/finish.tcl,$(PART_SDC))
 $(PART)/final.def $(PART)/final.spef: $(PART)/final.odb ;
 $(PART)/reports/route.png: $(PART)/final.def flow/picture.py
@@ -156,10 +158,10 @@ check-top: $(TOP)/place.odb
 
 # Clock tree, routing and finishing of the top. PART_CLOCK_LATENCY (ns, slow corner) is the
 # partition's own clock latency, which the trunks to its clock pins allow for. On the routed
-# partition's views it is the mean that the partition's final report gives; on the placed
+# partition's views it is the mean behind the clock pin that its final report gives; on the placed
 # estimate views the setting in flow/ftr_top/setup.tcl stands.
 .PHONY: cts-top route-top gds-top
-part_latency = $(if $(filter $(PART)/views,$(PART_VIEWS)),PART_CLOCK_LATENCY=$$(awk '$$1 == "clock_latency_slow_ns" {print $$2}' $(PART)/reports/final.rpt))
+part_latency = $(if $(filter $(PART)/views,$(PART_VIEWS)),PART_CLOCK_LATENCY=$$(awk '$$1 == "clock_latency_behind_pin_slow_ns" {print $$2}' $(PART)/reports/final.rpt))
 cts-top: $(TOP)/cts.odb
 $(TOP)/cts.odb: $(TOP)/place.odb flow/ftr_top/clock.tcl flow/ftr_top/closure.tcl
 	$(call stage,flow/ftr_top/clock.tcl,$(TOP_SDC),PART_VIEWS=$(PART_VIEWS) $(part_latency))

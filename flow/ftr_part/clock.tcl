@@ -22,9 +22,13 @@ foreach inst [$block getInsts] {
 # release 1.2's 636 clock buffers took 7.6 of the partition's 41.2 mW, and buf_2 leaves brought
 # the tree from 7.75 to 5.47 mW at global route (runs/power_1.rst). buf_4 in the inner levels
 # as well slowed the banks' taps, and bank 0 lost half of its clock advance.
+# The builder takes clock gates for macros and clusters them up to 833 um across by default:
+# one leaf then drove three gates 330 um apart, whose branches the placement estimate read as
+# balanced and global routing as 0.25 to 0.9 ns late. Gates cluster within 100 um.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter 60 -macro_clustering_max_diameter 100 -distance_between_buffers 100 \
+  -repair_clock_nets -dont_use_dummy_load
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -32,7 +36,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Gated branches within 0.08 ns of the latest one
+# Strong drivers on long tree nets, a fanout of 8 at most, then gated branches within 0.08 ns
+# of the latest one
+upsize_long_clock_drivers 250
+split_clock_fanout 8
 pad_clock_gates 0.08
 
 # Banks clocked 0.6 ns ahead of their registers, which gives the read path the time that

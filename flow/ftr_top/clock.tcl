@@ -28,10 +28,12 @@ foreach inst [$block getInsts] {
 
 # Register trees of clk, reg_clk and tap_tck
 # Liberty allows a fanout of 8, clock nets included. The leaves are buf_2, as in the partition
-# (runs/power_1.rst).
+# (runs/power_1.rst). Clock gates, which the builder clusters as macros (up to 833 um across by
+# default), cluster within 100 um as in the partition.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter 60 -macro_clustering_max_diameter 100 -distance_between_buffers 100 \
+  -repair_clock_nets -dont_use_dummy_load
 
 # The register tree's root buffer (clkbuf_regs_*) drives only the tree's first buffer, and the
 # builder sets the two side by side (7 um apart in top_route_14). Both want the middle of the
@@ -63,63 +65,6 @@ proc register_roots_beside_loads {} {
 }
 register_roots_beside_loads
 
-# The builder's upper levels now and then take a stray register or a distant cluster, whose
-# clock pins then see a slow edge at the end of a long wire (336 ps at typical in top_route_1,
-# against 150). Registers over 200 um from their driver get a buffer at their own centre.
-proc buffer_far_sinks {reach span} {
-  set block [ord::get_db_block]
-  set limit [ord::microns_to_dbu $reach]
-  set cluster [ord::microns_to_dbu $span]
-  set inserted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-    lassign [[$driver getInst] getLocation] x y
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      if {abs($sink_x - $x) + abs($sink_y - $y) > $limit} {
-        lappend far [list $sink_x $sink_y $iterm]
-      }
-    }
-    while {[llength $far]} {
-      lassign [lindex $far 0] seed_x seed_y
-      set group {}
-      set rest {}
-      foreach sink $far {
-        lassign $sink sink_x sink_y
-        if {abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $cluster} {
-          lappend group $sink
-        } else {
-          lappend rest $sink
-        }
-      }
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        lassign $sink sink_x sink_y iterm
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        incr sum_x $sink_x
-        incr sum_y $sink_y
-      }
-      set name clock_far_$inserted
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
-        -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]] -buffer_name $name -net_name ${name}_net
-      set far $rest
-      incr inserted
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[string match clock_far_* [$inst getName]]} {
-      [[$inst findITerm X] getNet] setSigType CLOCK
-    }
-  }
-  puts "clock buffers for far registers: $inserted"
-}
 buffer_far_sinks 200 100
 
 # Each clock gate beside the root buffer of the tree below it. The placer leaves a gate by its
@@ -154,8 +99,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 
-# Gated branches within 0.08 ns of the latest one
-pad_clock_gates 0.08
+# Strong drivers on long tree nets, a fanout of 8 at most, then gated branches within 0.08 ns
+# of the latest one
+upsize_long_clock_drivers 250
+split_clock_fanout 8
+pad_clock_gates 0.08 0
 
 # Trunks: the port feeds a buffer under the pin, which runs down the P1/T channel to the
 # root chain and the root at mid-height. From the root, a branch runs east to the top's
@@ -268,10 +216,12 @@ proc top_mean {} {
 # slowest partition branch; the other branches then catch up, and the root chain, common to
 # every branch, makes up the rest.
 # The placement estimate is light on the top's tree, whose leaf nets route on the signal
-# layers: in top_route_2 the top's registers arrived 0.40 ns later after routing than this
-# estimate gave, the partitions' clock pins 0.13 to 0.18 ns later. The targets allow for both.
-set routed_tree_growth 0.40
-set routed_trunk_growth 0.15
+# layers: in clean run 9, with the gated branches, the top's registers arrived 0.49 ns later
+# after routing than this estimate gave, the partitions' clock pins 0.11 to 0.24 ns later
+# (0.17 ns on average; top_route_2 had read 0.40 and 0.13 to 0.18 ns without the gates). The
+# targets allow for both.
+set routed_tree_growth 0.49
+set routed_trunk_growth 0.17
 set insertion [expr {5.1 - $routed_tree_growth}]
 set part_latency [expr {[env_or PART_CLOCK_LATENCY $::part_clock_latency] - ($routed_tree_growth - $routed_trunk_growth)}]
 set tolerance 0.1

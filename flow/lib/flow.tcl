@@ -394,17 +394,168 @@ proc clock_cell {name master x y input output} {
   return $cell
 }
 
+# The builder's upper levels now and then take a stray register or a distant cluster, whose
+# clock pins then see a slow edge at the end of a long wire (336 ps at typical in top_route_1,
+# against 150). Registers over 200 um from their driver get a buffer at their own centre.
+proc buffer_far_sinks {reach span} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set cluster [ord::microns_to_dbu $span]
+  set inserted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $limit} {
+        lappend far [list $sink_x $sink_y $iterm]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink sink_x sink_y
+        if {abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $cluster} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink sink_x sink_y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+      }
+      set name clock_far_$inserted
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]] -buffer_name $name -net_name ${name}_net
+      set far $rest
+      incr inserted
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_far_* [$inst getName]]} {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+  }
+  puts "clock buffers for far registers: $inserted"
+}
+# The builder's leaf clusters can take clock gates far apart: in the partition one buf_2 leaf
+# drove three gates 330 um to the north, south and west of it, 0.49 pF at global route with
+# 1.5 ns of slew, and their branches arrived 0.9 ns after the rest. The placement estimate
+# read that net as light, so the gates' padding could not see it. A tree buffer whose net
+# spans more than the reach becomes a buf_8, and a buf_8 whose net spans twice the reach a
+# buf_16: a buf_8 of the partition's MBIST tree drove 0.34 pF over 700 um, and the buf_2 leaf
+# at its far end took 0.56 ns at global route, 0.25 ns after the rest of its branch.
+proc upsize_long_clock_drivers {reach} {
+  set block [ord::get_db_block]
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      set strong sg13g2_buf_8
+      set limit $reach
+    } elseif {$master eq "sg13g2_buf_8"} {
+      set strong sg13g2_buf_16
+      set limit [expr {2 * $reach}]
+    } else {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [ord::microns_to_dbu $limit]} continue
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $strong]
+    puts [format "%s: net over %.0f um, now %s" [[$driver getInst] getName] [ord::dbu_to_microns $span] $strong]
+    incr upsized
+  }
+  puts "clock buffers upsized for long nets: $upsized"
+  return $upsized
+}
+
+# The tree builder gives a small gated net one root buffer for all its registers, 16 of them on
+# the weight store's bank clocks, over Liberty's fanout of 8. Such a buffer's loads are split
+# in order along the wider side of their spread, each share under a copy of the buffer at its
+# centre: the loads can be the next level's buf_8 cells, which a buf_2 drove 0.3 ns late.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+      }
+    }
+    if {[llength $sinks] <= $limit} continue
+    set master [[[$driver getInst] getMaster] getName]
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set shares [expr {([llength $sinks] + $limit - 1) / $limit}]
+    set size [expr {([llength $sinks] + $shares - 1) / $shares}]
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+      set share [lrange $sinks $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $share {lindex $sink 0}]] / [llength $share]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $share {lindex $sink 1}]] / [llength $share]}]
+      set name clock_split_$inserted
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      foreach sink $share {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      clock_cell $name $master $x $y $net $output
+      incr inserted
+    }
+    puts "[$net getName]: [llength $sinks] loads split in $shares"
+  }
+  puts "clock buffers for split fanout: $inserted"
+  return $inserted
+}
+
 # Clock gates whose registers arrive early get delay cells in front of their clock pin, until
 # every gated branch of clk is within the tolerance of the branch that was latest before any
-# padding, at the slow corner.
+# padding, at the slow corner. With pad_registers the ungated registers count as a branch,
+# padded at the register tree's root: in the partition they came 0.12 ns ahead of the target
+# and stayed there. The top's SRAMs hang on that tree after the padding, which then made its
+# ungated registers 0.17 ns late.
 # The tree builder balances a gate's subtree against the gate's own clock pin, so registers
 # behind a gate came 0.31 to 0.42 ns ahead of the ungated ones in the first partition with
 # gates on its held registers. A branch behind a gate whose own branch is early is left to its
 # parent's padding first.
-proc pad_clock_gates {tolerance {limit 40}} {
+proc pad_clock_gates {tolerance {pad_registers 1} {limit 40}} {
   set block [ord::get_db_block]
   set padded 0
   set done {}
+  # The ungated registers hang on the register tree's root, which is padded like a gate
+  set register_root [expr {$pad_registers ? [$block findInst clkbuf_regs_0_clk] : "NULL"}]
   while {$padded < $limit} {
     estimate_parasitics -placement
     lassign [::clock_arrival::measure clk] name pins means
@@ -424,25 +575,32 @@ proc pad_clock_gates {tolerance {limit 40}} {
     set gate ""
     set earliest $latest
     dict for {branch value} $branches {
-      if {$branch eq "port" || $branch in $done || $value >= $latest - $tolerance || $value >= $earliest} continue
+      if {($branch eq "port" && $register_root eq "NULL") || $branch in $done
+          || $value >= $latest - $tolerance || $value >= $earliest} continue
       set gate $branch
       set earliest $value
     }
     if {$gate eq ""} break
-    while 1 {
+    while {$gate ne "port"} {
       set parent [clock_branch [[$block findInst $gate] findITerm CLK]]
       if {$parent eq "port" || $parent in $done || ![dict exists $branches $parent] ||
           [dict get $branches $parent] >= $latest - $tolerance} break
       set gate $parent
     }
 
-    set inst [$block findInst $gate]
+    if {$gate eq "port"} {
+      set inst $register_root
+      set clock_pin [$inst findITerm A]
+    } else {
+      set inst [$block findInst $gate]
+      set clock_pin [$inst findITerm CLK]
+    }
     lassign [$inst getLocation] x y
-    set input [[$inst findITerm CLK] getNet]
-    set name [string map {\\ "" [ _ ] _ . _} $gate]_clock_delay_$padded
+    set input [$clock_pin getNet]
+    set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]_clock_delay_$padded
     set delayed [odb::dbNet_create $block ${name}_net]
     $delayed setSigType CLOCK
-    [$inst findITerm CLK] connect $delayed
+    $clock_pin connect $delayed
     set cell [clock_cell $name sg13g2_buf_2 $x $y $input $delayed]
     set before [dict get $branches $gate]
     foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
@@ -459,7 +617,7 @@ proc pad_clock_gates {tolerance {limit 40}} {
     }
     # Even the shortest cell overshoots: the gate stays as it was
     if {[mean $times] > $latest + $tolerance / 2} {
-      [$inst findITerm CLK] connect $input
+      $clock_pin connect $input
       odb::dbInst_destroy $cell
       odb::dbNet_destroy $delayed
       lappend done $gate
