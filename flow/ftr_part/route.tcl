@@ -280,14 +280,30 @@ if {$step eq "global"} {
     error "global routing left $overflow congested gcells (see $report_dir/grt_congestion.rpt)"
   }
 
-  # Repair with routed wire lengths; moved cells are routed again
+  # Repair with routed wire lengths; changed and moved cells are routed again. The router
+  # starts before the repair, so that it takes every net that the repair changes: started
+  # after it, the incremental route kept the old guides of buffered nets, and a repair that
+  # read +0.166 ns came back as -0.649 ns.
+  global_route -start_incremental
   repair_design_free $test_controls
   repair_timing_free $test_controls -setup_margin 0.2 -hold_margin 0.05 -repair_tns 100
-  global_route -start_incremental
   detailed_placement
   file delete $report_dir/grt_congestion.rpt
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
   set overflow [overflow_count $report_dir/grt_congestion.rpt]
+
+  # A second setup pass on the routes of the first one's changes: the first repair read
+  # +0.166 ns on its own estimate and -0.649 ns once its buffered nets were routed, and the
+  # second brought that to -0.097 ns
+  estimate_parasitics -global_routing
+  if {[sta::worst_slack -max -scene slow] < 0.1} {
+    global_route -start_incremental
+    repair_timing_free $test_controls -setup -setup_margin 0.2 -repair_tns 100
+    detailed_placement
+    file delete $report_dir/grt_congestion.rpt
+    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt
+    set overflow [overflow_count $report_dir/grt_congestion.rpt]
+  }
 
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   check_placement -verbose
@@ -297,17 +313,21 @@ if {$step eq "global"} {
   save_stage grt
 } elseif {$step eq "eco"} {
   # Timing ECO on the routed database with its extracted parasitics: electrical, setup and hold
-  # repair, the new and resized cells legalized around the rest, then detailed routing again
-  load_stage route
+  # repair, the new and resized cells legalized around the rest, then detailed routing again.
+  # ECO_FROM and ECO_TO name the stages, so that a second round can start from the first: in
+  # clean run 9 the one round's routing detoured a net by 182 um and left -1.091 ns.
+  set eco_from [env_or ECO_FROM route]
+  set eco_to [env_or ECO_TO eco]
+  load_stage $eco_from
   pad_cells
-  set ::drc_report $report_dir/eco_drc.rpt
+  set ::drc_report $report_dir/${eco_to}_drc.rpt
   set ::eco_routing 1
   set_propagated_clock [all_clocks]
   # The routed stage's own extraction: extracting in this session would reorder the wires in
   # memory, which the detailed router then reads back as diagonals (DRT-1010) and as shorts
   # (over 349,000 markers in a partition ECO)
-  read_parasitics $build_dir/route.spef
-  report_closure eco_before
+  read_parasitics $build_dir/$eco_from.spef
+  report_closure ${eco_to}_before
 
   # The ECO is for timing and markers: a route that meets setup and hold at both corners and
   # the electrical limits with no marker stays as it is. Setup keeps a small margin, since the
@@ -320,17 +340,18 @@ if {$step eq "global"} {
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && [llength [heavy_bank_outputs $bank_output_share]] == 0
     && [llength [slow_bank_inputs $bank_input_share]] == 0
-    && [drc_count $report_dir/route_drc.rpt] == 0}]
+    && [drc_count $report_dir/${eco_from}_drc.rpt] == 0}]
   set block [ord::get_db_block]
   if {$met} {
     # The database in memory has lost the router's patches to extraction, so the routed
     # database itself is kept
     puts "ECO: the route meets timing and the electrical limits with no marker"
-    file copy -force $report_dir/route_drc.rpt $::drc_report
-    file copy -force $build_dir/route.odb $build_dir/eco.odb
+    file copy -force $report_dir/${eco_from}_drc.rpt $::drc_report
+    file copy -force $build_dir/$eco_from.spef $build_dir/$eco_to.spef
+    file copy -force $build_dir/$eco_from.odb $build_dir/$eco_to.odb
     # The copy keeps the routed database's time to the second, which make reads as older
-    file mtime $build_dir/eco.odb [clock seconds]
-    file copy -force $report_dir/eco_before.rpt $report_dir/eco.rpt
+    file mtime $build_dir/$eco_to.odb [clock seconds]
+    file copy -force $report_dir/${eco_to}_before.rpt $report_dir/$eco_to.rpt
     exit
   }
   remove_fillers
@@ -347,7 +368,7 @@ if {$step eq "global"} {
   # and the top's clock wires moved (0.8 ns of slew at an SRAM clock pin in top_route_2).
   global_connect
   routing_adjustments
-  read_parasitics $build_dir/route.spef
+  read_parasitics $build_dir/$eco_from.spef
 
   # The resizer reports every net that it changes to the global router, which must have been
   # started: without the start, clean run 9's ECO stopped at its first resize and at its first
@@ -418,12 +439,12 @@ if {$step eq "global"} {
   eco_route $changed $connections
   check_placement -verbose
   set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
-  save_stage eco
+  save_stage $eco_to
 
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-  read_parasitics $build_dir/eco.spef
-  report_closure eco [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets \
+  write_spef $build_dir/$eco_to.spef
+  read_parasitics $build_dir/$eco_to.spef
+  report_closure $eco_to [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets \
     eco_cells [llength $changed] \
     eco_overflow_gcells $::eco_overflow detoured_nets $::detour_count \
     bank_inputs_over_share [llength [slow_bank_inputs $bank_input_share]] \

@@ -498,8 +498,12 @@ if {$step eq "global"} {
     error "global routing left $overflow congested gcells (see $report_dir/grt_congestion.rpt)"
   }
 
-  # Repair with routed wire lengths; moved cells are routed again. Setup keeps a margin for
-  # detailed routing: top_route_4 repaired to +0.010 ns here and read -0.633 ns extracted
+  # Repair with routed wire lengths; changed and moved cells are routed again. Setup keeps a
+  # margin for detailed routing: top_route_4 repaired to +0.010 ns here and read -0.633 ns
+  # extracted. The router starts before the repair, so that it takes every net that the repair
+  # changes (in the partition, started after it, a repair that read +0.166 ns came back as
+  # -0.649 ns).
+  with_partitions_as_cover global_route -start_incremental
   repair_design_free $test_controls
   repair_timing_free $test_controls -setup_margin 0.2 -hold_margin 0.05 -repair_tns 100
   set removed [remove_buffer_chains 4]
@@ -508,7 +512,6 @@ if {$step eq "global"} {
     repair_timing_free $test_controls -setup_margin 0.2 -hold_margin 0.05 -repair_tns 100 -skip_buffering
     puts "buffer chains after the second repair: [remove_buffer_chains 4] buffers removed"
   }
-  with_partitions_as_cover global_route -start_incremental
   puts "partition edge diodes after repair: [partition_edge_diodes]"
   detailed_placement
   file delete $report_dir/grt_congestion.rpt
