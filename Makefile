@@ -225,6 +225,20 @@ lockstep:
 lockstep-fault:
 	! THREADS=$(THREADS) SEEDS=1 FAULT=$(LOCKSTEP_FAULT) tests/lockstep/run.sh
 
+# Every gated register with a reset behind gates open in that reset, at both levels; and the
+# lock-step test with each domain's reset cut into the cycles where a gated group is live
+SWEEP_FAULT ?= mbist_sync_reset
+.PHONY: gate-resets reset-sweep reset-sweep-fault
+gate-resets:
+	$(PYTHON_EXE) tests/lockstep/gate_resets.py --top ftr_part
+	$(PYTHON_EXE) tests/lockstep/gate_resets.py --top ftr_top
+
+reset-sweep:
+	THREADS=$(THREADS) tests/lockstep/reset_sweep.sh
+
+reset-sweep-fault:
+	! THREADS=$(THREADS) SEEDS=11 FAULT=$(SWEEP_FAULT) tests/lockstep/reset_sweep.sh
+
 # Partition through placement with the flow checks, for CI
 ci-flow: check-part
 

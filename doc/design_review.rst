@@ -410,6 +410,18 @@ runs, overrun bursts, register traffic and scan bursts, every top output and par
 compared each cycle. It passed ten seeds with no mismatch, and ``make lockstep-fault`` fails it
 on each of four planted gate faults.
 
+The fix of P12 adds the reset of a group's own domain to the enables of ten gates of the top.
+That change was reviewed in turn by trying to break it, and P15 to P23 are the findings. Two
+tests came out of the review. ``make gate-resets`` finds, in the elaborated RTL of each
+level, every gated register with a reset (an asynchronous reset pin, a synchronous reset or a
+reset net in its data cone) and requires each gate on its clock path to be open while that
+reset alone is asserted, whatever the other registers hold, and no gate to open on a reset of
+another clock. ``make reset-sweep`` runs the lock-step test with extra resets of each domain
+cut into the cycles in which a gated group holds live values, and ``make reset-sweep-fault``
+fails it with a planted fault. In silicon an asynchronous reset acts on its level whether the
+clock runs or not, so for the asynchronously reset groups the change serves simulation. What
+it adds in silicon is a clock edge just after release (P18) and new enable paths (P19).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 29 28
@@ -499,3 +511,110 @@ on each of four planted gate faults.
      - serious
      - Open: a fanout split after the tree, and the write registers kept by their selection.
      - Sign-off electrical and slack, failing in clean run 9.
+   * - P15
+     - A gated register with a reset whose gate stays closed while that reset is asserted, at
+       either level, or a gate that opens on the reset of another clock domain.
+     - none found
+     - The registers with a reset behind gates are those of the ten gates of the change and of
+       each partition's datapath and MBIST gates, and each of these gates opens on its
+       group's reset alone. No other gate of the 16 in a partition or the 34 of the top has a
+       register with a reset behind it. The register port's read data gate opens on the
+       synchronized reg_rst_n, the reset of reg_rdata, and no gate opens on a reset of
+       another clock. The P0 line and the edge-point line open on the partition reset without
+       a reset of their own, as before.
+     - ``make gate-resets`` at both levels (the top with its four partitions, 98 gates). It
+       fails on the parent of the change at exactly the ten gates, with the edge gate opened
+       by the register port's reset, and with the datapath gate's reset term removed.
+   * - P16
+     - Each reset alone in mid-traffic, asserted while a gated group holds live values, with
+       slope words, register requests and TAP sequences following its release at once.
+     - none found
+     - Every top output and partition port equals release 1.2's in every cycle.
+     - ``make reset-sweep``, four seeds of 2,000,000 cycles. 110 core resets were cut in at a
+       random point of a cycle in which the FIFO held words (13), a word was written to it
+       (13), a frame ended (10), a cycle counter carried (13), the results loaded (13), MBIST
+       ran (13), an edge pass ran (13), the slope input counted (11) or the core served a
+       register access (11). 1,037 register-port resets came while the read data was taken,
+       before it and during the acknowledge, and 48 TAP resets, 25 of them while MBIST was
+       pending or running. The lock-step test's own resets added 120 core, 2,468
+       register-port and 1,661 TAP resets. ``make reset-sweep-fault`` fails it with the top's
+       engines on a synchronous reset and no reset term (567,379 output mismatches), and a
+       synchronous frame counter without the term fails it too (FRAME_COUNT read 1, not 0).
+       Lock-step seeds 1 and 2 and the bench's resets run at both levels pass.
+   * - P17
+     - The phase FIFO entry at write_ptr is written on every clk edge while the core reset is
+       asserted, and on the edge after its release.
+     - none found
+     - The entry is never read. fill is 0 from the assertion on, the first word after release
+       is written to entry 0 on the edge that makes fill 1, and a pop reads entry 0 one edge
+       later at the earliest. phase_data loads only on a pop.
+     - Reset sweep, FIFO kinds. Lock-step seed 1 compares phase_data in every cycle.
+   * - P18
+     - Each gate latches its enable while the reset is still asserted, so the first clk edge
+       after release now reaches the group. A counter whose next value differs from its reset
+       value there (frame_count, write_ptr and word_point, each one up) would leave reset at
+       1 if its reset released after that edge. Before the change the edge was gated off.
+     - minor
+     - Nothing in the RTL. Sign-off's removal check already times these reset pins, since a
+       gate's enable does not enter it. In clean run 9 the least removal slack of the ten
+       groups at the fast corner was 0.35 ns (reg_rdata) and 0.49 ns (an MBIST engine's
+       mismatch register), and the counters named above had 0.67 ns or more.
+     - Sign-off slack, removal, in clean run 9; to be read again on the next layout.
+   * - P19
+     - The reset term reaches a latch-based gate's enable asynchronously at assertion and
+       through the synchronizer's output flop at release.
+     - minor
+     - At release the term changes after a rising clk edge, while the latch is closed, so it
+       cannot cut a pulse. It is an ordinary path from u_core_reset.held_reg
+       (u_reg_reset.held_reg for the read data gate) through the reset net into GATE, timed
+       by sign-off's setup and hold in func and mbist. At assertion it can fall in the latch's
+       setup window and shorten one pulse. The registers with a reset behind those gates are
+       being cleared then, and the others (FIFO entries, phase_data, the edge lanes' data,
+       the engines' address, data and read registers) are dead after a core reset. Enables
+       from asynchronously reset flops (fill, word_valid, active, edge_active) already fell
+       the same way before the change. Open: the new GATE paths are not timed yet. In clean
+       run 9 the same net reached these groups' reset pins with 3.05 ns of recovery slack at
+       the slow corner.
+     - Sign-off slack of the next layout, setup and hold at the ten gates.
+   * - P20
+     - Scan shift and capture with the reset term.
+     - none found
+     - In shift scan_en opens every gate whatever its enable, and test_mode passes the raw
+       resets, which shift holds inactive, so the term is a constant 0 and adds no shift path.
+       P13's enables are unchanged, since each new term comes from its gate's own domain. In
+       capture with the resets inactive every enable equals its functional one. A capture
+       that pulses a raw reset opens the ten gates, and the netlist shows that to the test
+       tool as it shows any logic.
+     - Lock-step and reset-sweep scan bursts, each followed by resets of all three domains.
+       Chain shift was not simulated, because no placed netlist of the change exists.
+   * - P21
+     - MBIST at 120 MHz through the TAP, a core or TAP reset during a run, and function after
+       MBIST.
+     - none found
+     - The top's engines clear in a core reset as before, and their gate closes when the reset
+       is released, since active is then low. A TAP reset leaves a run going.
+     - Bench mbist run at both levels. MBIST through the TAP on the synthesized netlists of
+       both levels (the 19 SRAMs pass, and inject mask 70001 reads back as the fail bits).
+       Lock-step and reset-sweep runs with 7 to 23 MBIST runs a seed and frames after the
+       reloads, 13 core resets during a run and 25 TAP resets while one was pending or
+       running.
+   * - P22
+     - Gate-level simulation from random starts, the case of P12.
+     - minor
+     - Sign-off gatesim of the synthesized partition netlist (the top in RTL) passes every run
+       from three random starts and all ones, and on the parent of the change it fails every
+       run from seed 2 (FRAME_COUNT read 6445006e). Gatesim of the synthesized top netlist (the
+       partitions in RTL) passes from all four starts before the change as well as after it,
+       so it does not show the fix. Open: P12's cover names both levels, where only the
+       partition's runs show the fault and its fix.
+     - Sign-off gatesim, files.synth, at both levels. Four-state simulation of the synthesized
+       netlists passes. The routed netlists are not run again.
+   * - P23
+     - The specification says that reg_rst_n resets only the register port's request flop and
+       ack, but it resets reg_rdata too, as release 1.2 did, and that is the reset the read
+       data gate now takes.
+     - minor
+     - Open: "Register port reset" in "Frame control" and the reg_rst_n row of "Resets" to
+       name the read data register. The interface specification qualifies reg_rdata by
+       reg_ack, so nothing at the ports changes.
+     - ``make gate-resets`` lists reg_rdata behind the gate with reg_rst_n's reset.
