@@ -614,7 +614,7 @@ it adds in silicon is a clock edge just after release (P18) and new enable paths
        ack, but it resets reg_rdata too, as release 1.2 did, and that is the reset the read
        data gate now takes.
      - minor
-     - Open: "Register port reset" in "Frame control" and the reg_rst_n row of "Resets" to
-       name the read data register. The interface specification qualifies reg_rdata by
-       reg_ack, so nothing at the ports changes.
+     - "Register port reset" in "Frame control" and the reg_rst_n row of "Resets" now name
+       the read data register. The interface specification qualifies reg_rdata by reg_ack, so
+       nothing at the ports changes.
      - ``make gate-resets`` lists reg_rdata behind the gate with reg_rst_n's reset.

@@ -615,7 +615,8 @@ Hold
    hold, so every frame uses one complete set.
 
 Register port reset
-   reg_rst_n resets only the port's request flop and ack. The staging, address and
+   reg_rst_n resets only the port's request flop, ack and read data (reg_rdata, which
+   is qualified by reg_ack, so nothing changes at the ports). The staging, address and
    write-type registers have no reset and hold their value until the synchronized request
    has dropped in the core. The reset is released through two reg_clk edges (80 ns), longer
    than the request needs to fall in the core (three clk cycles, 25 ns), so those registers
@@ -718,9 +719,9 @@ rst_n               Resets the whole core, the partitions and the MBIST engines.
                     A register request made meanwhile waits and is served afterwards. The top
                     logic resumes on the third clk edge after release and the partitions on
                     the fourth. SRAM contents are kept.
-reg_rst_n           Resets the register port's request flop and ack only. reg_ack stays low and
-                    no request is accepted until two reg_clk edges after release. The core, the
-                    registers and the SRAMs are untouched.
+reg_rst_n           Resets the register port's request flop, ack and read data only. reg_ack
+                    stays low and no request is accepted until two reg_clk edges after release.
+                    The core, the registers and the SRAMs are untouched.
 tap_trst_n          Puts the TAP in Test-Logic-Reset with IDCODE selected. The controller stays
                     there through the first two rising tap_tck edges after release, whatever
                     tap_tms is. MBIST results are kept, and a run in progress continues.
