@@ -217,13 +217,15 @@ proc top_mean {} {
 # every branch, makes up the rest.
 # The placement estimate is light on the top's tree, whose leaf nets route on the signal
 # layers: in clean run 9, with the gated branches, the top's registers arrived 0.49 ns later
-# after routing than this estimate gave, the partitions' clock pins 0.11 to 0.24 ns later
-# (0.17 ns on average; top_route_2 had read 0.40 and 0.13 to 0.18 ns without the gates). The
-# targets allow for both.
+# after routing than this estimate gave, and the clock pins of P0 to P3 0.15, 0.11, 0.20 and
+# 0.24 ns later (top_route_2 had read 0.40 and 0.13 to 0.18 ns without the gates). The east
+# branches run longer on the signal layers, and in clean run 9 P2 and P3 came 0.12 ns after P0
+# and P1. The targets allow for each branch's growth.
 set routed_tree_growth 0.49
-set routed_trunk_growth 0.17
+set routed_trunk_growth {0.15 0.11 0.20 0.24}
 set insertion [expr {5.1 - $routed_tree_growth}]
-set part_latency [expr {[env_or PART_CLOCK_LATENCY $::part_clock_latency] - ($routed_tree_growth - $routed_trunk_growth)}]
+set latency [env_or PART_CLOCK_LATENCY $::part_clock_latency]
+set part_latency [expr {$latency - ($routed_tree_growth - [mean $routed_trunk_growth])}]
 set tolerance 0.1
 estimate_parasitics -placement
 set latest 0.0
@@ -233,8 +235,9 @@ foreach part $parts {
 pad_branch $tree_driver top_mean [expr {$latest + $part_latency}] $tolerance
 set tree_mean [top_mean]
 foreach part $parts column {0 1 2 3} {
+  set growth [lindex $routed_trunk_growth $column]
   pad_branch $branch($column) [list clock_arrival [$part getName]/$clock_pin slow] \
-    [expr {$tree_mean - $part_latency}] $tolerance
+    [expr {$tree_mean - ($latency - ($routed_tree_growth - $growth))}] $tolerance
 }
 pad_branch $root top_mean $insertion $tolerance
 
