@@ -213,8 +213,8 @@ proc top_mean {} {
 
 # Targets at slow: the registers of both levels at 5.1 ns, so each partition's pin its own
 # latency earlier. The top's branch is padded first, until it is that latency longer than the
-# slowest partition branch; the other branches then catch up, and the root chain, common to
-# every branch, makes up the rest.
+# slowest partition branch, each with its routed growth; the other branches then catch up, and
+# the root chain, common to every branch, makes up the rest.
 # The placement estimate is light on the top's tree, whose leaf nets route on the signal
 # layers: in clean run 9, with the gated branches, the top's registers arrived 0.49 ns later
 # after routing than this estimate gave, and the clock pins of P0 to P3 0.15, 0.11, 0.20 and
@@ -225,14 +225,14 @@ set routed_tree_growth 0.49
 set routed_trunk_growth {0.15 0.11 0.20 0.24}
 set insertion [expr {5.1 - $routed_tree_growth}]
 set latency [env_or PART_CLOCK_LATENCY $::part_clock_latency]
-set part_latency [expr {$latency - ($routed_tree_growth - [mean $routed_trunk_growth])}]
 set tolerance 0.1
 estimate_parasitics -placement
 set latest 0.0
-foreach part $parts {
-  set latest [expr {max($latest, [clock_arrival [$part getName]/$clock_pin slow])}]
+foreach part $parts column {0 1 2 3} {
+  set growth [lindex $routed_trunk_growth $column]
+  set latest [expr {max($latest, [clock_arrival [$part getName]/$clock_pin slow] + $growth)}]
 }
-pad_branch $tree_driver top_mean [expr {$latest + $part_latency}] $tolerance
+pad_branch $tree_driver top_mean [expr {$latest + $latency - $routed_tree_growth}] $tolerance
 set tree_mean [top_mean]
 foreach part $parts column {0 1 2 3} {
   set growth [lindex $routed_trunk_growth $column]

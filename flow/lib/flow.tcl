@@ -540,6 +540,19 @@ proc split_clock_fanout {limit} {
   return $inserted
 }
 
+# The clock gates above a branch, nearest first
+proc gate_ancestors {branch} {
+  set block [ord::get_db_block]
+  set ancestors {}
+  while {$branch ne "port"} {
+    set branch [clock_branch [[$block findInst $branch] findITerm CLK]]
+    if {$branch ne "port"} {
+      lappend ancestors $branch
+    }
+  }
+  return $ancestors
+}
+
 # Clock gates whose registers arrive early get delay cells in front of their clock pin, until
 # every gated branch of clk is within the tolerance of the branch that was latest before any
 # padding, at the slow corner. With pad_registers the ungated registers count as a branch,
@@ -556,6 +569,7 @@ proc pad_clock_gates {tolerance {pad_registers 1} {limit 40}} {
   set done {}
   # The ungated registers hang on the register tree's root, which is padded like a gate
   set register_root [expr {$pad_registers ? [$block findInst clkbuf_regs_0_clk] : "NULL"}]
+  set ancestry [dict create]
   while {$padded < $limit} {
     estimate_parasitics -placement
     lassign [::clock_arrival::measure clk] name pins means
@@ -603,20 +617,28 @@ proc pad_clock_gates {tolerance {pad_registers 1} {limit 40}} {
     $clock_pin connect $delayed
     set cell [clock_cell $name sg13g2_buf_2 $x $y $input $delayed]
     set before [dict get $branches $gate]
+    # The cell delays the gate's own registers and every gated branch nested behind it, and
+    # none of them may pass the target by more than half the tolerance
     foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
       $cell swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
       lassign [::clock_arrival::measure clk] name pins means
-      set times {}
+      set nested {}
       dict for {pin corners} $pins {
-        if {[clock_branch [sta::sta_to_db_pin $pin]] eq $gate} {
-          lappend times [expr {1e9 * [dict get $corners slow]}]
+        set branch [clock_branch [sta::sta_to_db_pin $pin]]
+        if {![dict exists $ancestry $branch]} {
+          dict set ancestry $branch [gate_ancestors $branch]
+        }
+        if {$branch eq $gate || $gate in [dict get $ancestry $branch]} {
+          dict lappend nested $branch [expr {1e9 * [dict get $corners slow]}]
         }
       }
-      if {[mean $times] <= $latest + $tolerance / 2} break
+      set times [dict get $nested $gate]
+      set worst [tcl::mathfunc::max {*}[lmap values [dict values $nested] {mean $values}]]
+      if {$worst <= $latest + $tolerance / 2} break
     }
     # Even the shortest cell overshoots: the gate stays as it was
-    if {[mean $times] > $latest + $tolerance / 2} {
+    if {$worst > $latest + $tolerance / 2} {
       $clock_pin connect $input
       odb::dbInst_destroy $cell
       odb::dbNet_destroy $delayed

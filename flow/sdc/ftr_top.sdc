@@ -122,11 +122,12 @@ if {$mode eq "shift"} {
     }
 
     # The test enable holds every clock gate open in shift, so a gate's enable is unselected
-    # too. The gating checks of enables from the same clock stay timed.
-    set gate_enables [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] \
-        -filter "lib_pin_name == GATE"]
-    set_false_path -hold -from [get_clocks reg_clk] -through $gate_enables -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks clk] -through $gate_enables -to [get_clocks reg_clk]
+    # too. Every gate but the register port's two is on clk, and only register port data
+    # crosses into a core gate's enable (the staging gate's). The gating checks of enables from
+    # the gate's own clock stay timed.
+    set core_gates [get_cells -filter "ref_name == sg13g2_slgcp_1 && full_name !~ u_reg_port.*"]
+    set_false_path -hold -from [get_clocks reg_clk] \
+        -to [get_pins -of_objects $core_gates -filter "lib_pin_name == GATE"]
 } else {
     # The register port clock is asynchronous to the core except in shift, where the tester
     # drives both from one 25 MHz clock and the chains that cross between them need hold.
