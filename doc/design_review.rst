@@ -478,8 +478,11 @@ it adds in silicon is a clock edge just after release (P18) and new enable paths
    * - P9
      - 16 weak gates in the partition, four behind the datapath gate.
      - minor
-     - Gated branches padded to the latest branch (flow/lib/flow.tcl, pad_clock_gates).
-     - Flat skew: 0.891 ns in clean run 9, over the limit (open).
+     - Gated branches padded to the latest branch (flow/lib/flow.tcl, pad_clock_gates),
+       nested branches included; the gates clustered within 100 um by the tree builder, long
+       tree nets driven by buf_8 or buf_16, and the partition's ungated registers padded at
+       their tree's root. The top's trunks take the partition's latency behind its pin.
+     - Flat skew: 0.891 ns in clean run 9; clean run 14 in runs/clean_14.rst.
    * - P10
      - The specification did not describe the gates.
      - minor
@@ -503,14 +506,22 @@ it adds in silicon is a clock edge just after release (P18) and new enable paths
      - A clock gate's enable from the other clock domain is held in shift, where the D pins of
        such paths are not (hold -2.086 ns).
      - serious
-     - Open: the shift constraints to treat those enables as the D pins.
-     - Sign-off slack, shift, failing in clean run 9.
+     - In shift the constraints leave out of hold the enables of every core gate from reg_clk,
+       as they leave out the unselected D pins (flow/sdc/ftr_top.sdc). No clk path reaches the
+       register port's two gates. Gating checks from a gate's own clock stay timed.
+     - Sign-off slack and exceptions, shift, in clean run 14; an early sign-off run on the
+       top's netlist (exceptions 3 of 3).
    * - P14
      - Gated clock roots with up to 16 loads, and bank write registers placed beside their
        banks (setup -1.091 ns).
      - serious
-     - Open: a fanout split after the tree, and the write registers kept by their selection.
-     - Sign-off electrical and slack, failing in clean run 9.
+     - Gated roots over a fanout of 8 have their loads split under copies of the root buffer
+       after the tree (split_clock_fanout, flow/lib/flow.tcl). For the setup miss, the
+       partition's ECO has a second round, and its global route a second setup pass on the
+       routes of the first one's changes. Moving the write registers beside their selection
+       before the chains were stitched was tried in development runs and dropped: it made the
+       data inputs' nets from the ports longer (0.275 and 0.458 pF on an input buffer).
+     - Sign-off electrical and slack in clean run 14.
    * - P15
      - A gated register with a reset whose gate stays closed while that reset is asserted, at
        either level, or a gate that opens on the reset of another clock domain.

@@ -15,15 +15,19 @@ by flow/gds_picture.py.
 ## Status
 
 **Release 1.3 (power) is in progress and not signed off.** Main holds clock gates on the held
-registers of both levels (specification, "Clock gates"), buf_2 clock-tree leaves, gated
-branches padded at their gates, the power breakdown of release 1.2 (runs/power_1.rst), power
-goals of 37.0 and 164.5 mW in the sign-off configurations, a lock-step test against release 1.2
-(`make lockstep`) and a fuller hand-off check. The first layout of these changes (development
-run of clean run 9, runs/clean_9.rst) gave 35.07 mW for the partition and 146.74 mW for the block
-at sign-off, both goals met, but failed partition setup (-1.091 ns), top hold in shift
-(-2.086 ns), clock fanout at gated roots, flat skew (0.891 ns) and gatesim from a random start
-(doc/design_review.rst, P12 to P14). Release 1.2 below remains the signed-off release, and the
-figures of this README are still release 1.2's.
+registers of both levels (specification, "Clock gates"), with the reset of each group's domain in
+the enable of every gate whose group has a reset, buf_2 clock-tree leaves, gated branches padded
+at their gates, the power breakdown of release 1.2 (runs/power_1.rst), power goals of 37.0 and
+164.5 mW in the sign-off configurations, a lock-step test against release 1.2 (`make lockstep`),
+a reset sweep and a gate-reset structure check from the review of the reset change (`make
+reset-sweep`, `make gate-resets`) and a fuller hand-off check. The first layout of these changes
+(development run of clean run 9, runs/clean_9.rst) gave 35.07 mW for the partition and 146.74 mW
+for the block at sign-off, both goals met, but failed partition setup (-1.091 ns), top hold in
+shift (-2.086 ns), clock fanout at gated roots, flat skew (0.891 ns) and gatesim from a random
+start (doc/design_review.rst, P12 to P14). Each has a change in the flow, the constraints or the
+RTL since, and clean run 14 of commit 80d6796 builds them; its result is not yet recorded here.
+Release 1.2 below remains the signed-off release, and the figures of this README are still
+release 1.2's.
 
 **Release 1.2 is commit 6b42d66** (tag release-1.2) and is **signed off** at the sign-off
 command's targets. One `make signoff THREADS=8` from a fresh clone of that commit with an empty
@@ -234,7 +238,13 @@ tag's own limits files, which equal the lock's.
 build/handoff (doc/integration.rst), and `make handoff-check` reads the top's views back and
 compares the top's LEF with the pin table of release 1.1's LEF
 (flow/handoff/ftr_top_pins_release_1_1.csv, written by flow/handoff/pin_table.py).
-`python3 model/gen_cases.py` regenerates `tests/cases/`. `make wire-rc-fit` fits the routing
+`make lockstep` runs the RTL against release 1.2's in lock-step under random traffic, resets,
+MBIST and scan bursts, `make reset-sweep` adds resets of each domain in the cycles where a gated
+group holds live values, and `make gate-resets` checks that every gate whose registers have a
+reset opens on that reset alone; `make lockstep-fault` and `make reset-sweep-fault` see them fail
+on planted faults. None of them is in CI. `make power-breakdown` prints the power tables of both
+levels from their sign-off runs (flow/power_breakdown.py), and flow/ir_bands.py a level's supply
+drop and cell power by horizontal band. `python3 model/gen_cases.py` regenerates `tests/cases/`. `make wire-rc-fit` fits the routing
 layers' wire capacitance to a routed top's extraction (flow/wire_rc_fit.py), the source of the
 values that the top's routing stages use.
 
