@@ -226,6 +226,19 @@ proc eco_route {changed connections} {
     -congestion_report_file $::report_dir/eco_congestion.rpt
   set ::eco_overflow [overflow_count $::report_dir/eco_congestion.rpt]
   puts "ECO: global routing of the rerouted nets left $::eco_overflow congested gcells"
+
+  # Congested guides stop the detailed router (DRT-0352): clean run 14's ECO left 55 gcells on
+  # Metal2 and Metal3, at most two tracks over, for 241 nets. The wires that stay already hold
+  # their tracks, so the layers' reserve is given up and the nets are routed again.
+  if {$::eco_overflow} {
+    set_global_routing_layer_adjustment Metal2 0.0
+    set_global_routing_layer_adjustment Metal4 0.0
+    file delete $::report_dir/eco_congestion.rpt
+    global_route -congestion_iterations 100 -allow_congestion -verbose \
+      -congestion_report_file $::report_dir/eco_congestion.rpt
+    set ::eco_overflow [overflow_count $::report_dir/eco_congestion.rpt]
+    puts "ECO: without the layers' reserve, $::eco_overflow congested gcells"
+  }
   filler_placement $::fill_cells
   global_connect
   route_detailed
