@@ -111,6 +111,18 @@ top_route_17    ftr_top   6b42d66  global route  +0.142    0         +0.038     
 top_route_17    ftr_top   6b42d66  detailed      +0.288    0         +0.038     n/a       0    380,130
 top_route_17    ftr_top   6b42d66  ECO           +0.260    0         +0.026     n/a       0    380,728
 top_route_17    ftr_top   6b42d66  ECO 2         +0.260    0         +0.080     n/a       0    380,775
+part_route_12   ftr_part  989ccd3  placement     +0.662    0         -0.215     n/a       n/a  314,094
+part_route_12   ftr_part  989ccd3  global route  -0.312    -0.566    -0.007     0         n/a  338,750
+part_route_12   ftr_part  989ccd3  detailed      -0.089    -0.102    +0.017     n/a       0    338,750
+part_route_12   ftr_part  22c18ea  ECO           -1.091    -3.145    +0.016     12        0    338,770
+top_route_18    ftr_top   989ccd3  placement     -0.379    -1.443    -0.293     n/a       n/a  333,262
+top_route_18    ftr_top   989ccd3  global route  +0.031    0         +0.047     0         n/a  369,083
+top_route_18    ftr_top   989ccd3  detailed      +0.245    0         -0.029     n/a       0    369,083
+top_route_18    ftr_top   989ccd3  ECO           +0.166    0         +0.040     n/a       0    369,947
+top_route_18    ftr_top   989ccd3  ECO 2         +0.167    0         +0.042     n/a       0    370,045
+part_route_13   ftr_part  80d6796  placement     +0.662    0         -0.215     n/a       n/a  314,094
+part_route_13   ftr_part  80d6796  global route  -0.011    -0.013    +0.048     0         n/a  339,801
+part_route_13   ftr_part  80d6796  detailed      -0.269    -0.409    -0.015     n/a       0    339,801
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -192,3 +204,12 @@ part_route_11 and top_route_17 are clean run 8 (clean_8.rst, 129 minutes, commit
 release 1.2: SIGNOFF PASS at both levels with every own check. part_route_11's databases are
 the same files as part_route_10's, and top_route_17's final database the same file as
 top_eco_3b's.
+
+part_route_12 and top_route_18 are clean run 9 (clean_9.rst, commit 989ccd3), release 1.3's
+first layout: the partition's ECO stopped in segmentation faults and was
+run again by hand from 22c18ea's script, so the pair is a development run; both power goals
+passed and five checks failed. part_route_13 is clean run 14 (clean_14.rst, commit 80d6796),
+whose ECO stopped in the detailed router on congested guides (DRT-0352); the run is continued
+as a development run with commit 341cdaa's ECO. Development runs between the two, on clean run
+9's placed databases in the main build folder, tried the clock-tree and global-route changes of
+commits ce0e276 to 80d6796 (clean_14.rst); they are not listed row by row.

@@ -25,9 +25,13 @@ reset-sweep`, `make gate-resets`) and a fuller hand-off check. The first layout 
 for the block at sign-off, both goals met, but failed partition setup (-1.091 ns), top hold in
 shift (-2.086 ns), clock fanout at gated roots, flat skew (0.891 ns) and gatesim from a random
 start (doc/design_review.rst, P12 to P14). Each has a change in the flow, the constraints or the
-RTL since, and clean run 14 of commit 80d6796 builds them; its result is not yet recorded here.
-Release 1.2 below remains the signed-off release, and the figures of this README are still
-release 1.2's.
+RTL since. Clean run 14 of commit 80d6796 (runs/clean_14.rst) built them and stopped in the
+partition's ECO, whose global route left 55 congested gcells for the detailed router
+(DRT-0352); the partition read -0.269 ns of setup and a clock skew of 0.618 ns after detailed
+routing, on a bank's write data again. Commit 341cdaa routes the ECO's nets again without the
+layers' reserve when that happens; no clean run has yet used it. Release 1.3 is therefore not
+tagged, release 1.2 below remains the signed-off release, and the figures of this README are
+still release 1.2's.
 
 **Release 1.2 is commit 6b42d66** (tag release-1.2) and is **signed off** at the sign-off
 command's targets. One `make signoff THREADS=8` from a fresh clone of that commit with an empty
