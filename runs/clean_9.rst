@@ -63,3 +63,40 @@ with asynchronous resets; the shift constraints to leave clock-gate enables of c
 out of hold as they leave the D pins; a fanout split of gated clock roots after the tree; the
 bank write registers kept beside their write-data selection (or the selection registered); and
 then a clean run of both levels.
+
+Partition IR near the southern rows
+-----------------------------------
+
+flow/ir_bands.py reads sign-off's IR and power reports of a level and sums the cells' power and
+the supply drop in horizontal bands. For the partition's VDD, in four bands from north to south,
+release 1.2 (clean run 8) against this development run:
+
+Release 1.2, 41.22 mW, worst VDD drop 3.87 mV (0.323%) at a filler at (310.6, 223.0) um, between
+the southern banks:
+
+=================  ==========  ===============  ===============
+band (y, um)       power mW    worst drop mV    mean drop mV
+=================  ==========  ===============  ===============
+    783 to  1019       10.60             2.08             1.47
+    546 to   783       10.29             3.13             2.31
+    310 to   546        8.94             3.78             3.16
+     73 to   310       11.39             3.87             3.51
+=================  ==========  ===============  ===============
+
+This run, 35.07 mW, worst VDD drop 3.16 mV (0.264%) at bank 2's supply pin (208.3, 72.9) um:
+
+=================  ==========  ===============  ===============
+band (y, um)       power mW    worst drop mV    mean drop mV
+=================  ==========  ===============  ===============
+    783 to  1019        8.99             1.61             1.22
+    546 to   783        9.45             2.51             1.97
+    310 to   546        7.25             3.07             2.63
+     73 to   310        9.39             3.16             2.92
+=================  ==========  ===============  ===============
+
+The drop grows from north to south in both, while each band draws about a quarter of the power
+(the southern one 11.39 and 9.39 mW, with the banks' supply). Its drop is the sum of every band's current on the straps that carry it
+south, so it follows the partition's whole power rather than its own cells: 15% less power gave
+18% less worst drop here. Release 1.2's rise of 0.012 points over release 1.1 fits the same
+reading, since its 41.22 mW came with the inset's denser rows; release 1.1's reports are not on
+this machine to compare band by band. The release run of 1.3 is to give the same tables.
