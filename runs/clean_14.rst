@@ -60,7 +60,11 @@ Commit 341cdaa routes those nets again without the layers' reserve (the Metal2 a
 adjustments) when the first global route leaves congestion, since the wires that stay already
 hold their tracks. The run was then continued in its clone as a development run, with that
 file copied in and the routed database kept (its time set back, so that make did not route
-again). Its result is not part of this record.
+again). There the second global route, without the reserve, left 37 congested gcells (21 on
+Metal3, 14 on Metal2), and the detailed router did not stop on them: at 18:04 UTC it was in its
+seventh iteration with 5 markers. The rest of that development run (the ECO's end, its second
+round, the top and sign-off) is not part of this record. Its build folder is
+/var/cache/clean14build, outside the repository.
 
 What was not run
 ----------------
