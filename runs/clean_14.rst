@@ -63,8 +63,7 @@ file copied in and the routed database kept (its time set back, so that make did
 again). There the second global route, without the reserve, left 37 congested gcells (21 on
 Metal3, 14 on Metal2), and the detailed router did not stop on them: at 18:04 UTC it was in its
 seventh iteration with 5 markers. The rest of that development run (the ECO's end, its second
-round, the top and sign-off) is not part of this record. Its build folder is
-/var/cache/clean14build, outside the repository.
+round, the top and sign-off) is not part of this record.
 
 What was not run
 ----------------
