@@ -425,6 +425,7 @@ if {$step eq "global"} {
   # incremental routing that ends it is not used, since eco_route routes the changed nets
   # afresh.
   global_route -start_incremental
+  set buffering [expr {[load_global_routes] ? {} : {-skip_buffering}}]
   puts [format "ECO: repair from setup %.3f ns at slow, hold %.3f ns at fast" \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
   # Electrical and hold repair only where they are missed, so that the routed level changes
@@ -433,7 +434,7 @@ if {$step eq "global"} {
     repair_design_free $test_controls
   }
   buffer_bank_outputs $bank_output_share
-  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$buffering
   if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
     repair_timing_free $test_controls -hold -hold_margin 0.05
   }
@@ -494,7 +495,7 @@ if {$step eq "global"} {
   write_spef $build_dir/$eco_to.spef
   read_parasitics $build_dir/$eco_to.spef
   report_closure $eco_to [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets \
-    eco_cells [llength $changed] \
+    eco_cells [llength $changed] eco_unguided_nets $::eco_unguided_nets \
     eco_overflow_gcells $::eco_overflow detoured_nets $::detour_count \
     bank_inputs_over_share [llength [slow_bank_inputs $bank_input_share]] \
     bank_outputs_over_share [llength [heavy_bank_outputs $bank_output_share]]]

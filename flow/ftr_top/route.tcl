@@ -647,6 +647,7 @@ if {$step eq "global"} {
   global_connect
   routing_adjustments
   with_partitions_as_cover global_route -start_incremental
+  set buffering [expr {[with_partitions_as_cover load_global_routes] ? {} : {-skip_buffering}}]
   read_parasitics $build_dir/$eco_from.spef
   puts [format "ECO: repair from setup %.3f ns at slow, hold %.3f ns at fast" \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
@@ -675,7 +676,7 @@ if {$step eq "global"} {
       repair_design_free $test_controls
       unset_dont_touch $partition_nets
     }
-    repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100
+    repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$buffering
   }
   if {[eco_worst_hold slow] < $eco_hold_target || [eco_worst_hold fast] < $eco_hold_target} {
     report_hold_endpoints [expr {$eco_hold_target + 0.03}]
@@ -737,7 +738,7 @@ if {$step eq "global"} {
   write_spef $build_dir/$eco_to.spef
   read_parasitics $build_dir/$eco_to.spef
   report_top_closure $eco_to [list router_markers [drc_count $drc_report] antenna_nets $antenna_nets \
-    eco_cells [llength $changed]]
+    eco_cells [llength $changed] eco_unguided_nets $::eco_unguided_nets]
 } else {
   load_stage grt
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1040,6 +1040,30 @@ proc net_connections {} {
   return $result
 }
 
+# The global router's routes of a routed database, read from its guides. The resizer's
+# rebuffering walks these routes, and in a session that loads a routed database only
+# repair_design reads them in: a partition ECO with no slew or capacitance miss went straight
+# to repair_timing and stopped on RSZ-0074 (a route that reached 1 of a net's 6 loads). The
+# router reads the guides only while every net has some, so this comes before any change.
+# Returns whether the routes were read; without them the ECO repairs by resizing alone.
+proc load_global_routes {} {
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getTermCount] < 2 || [$net isConnectedByAbutment]} continue
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  set ::eco_unguided_nets [llength $unguided]
+  if {[llength $unguided]} {
+    puts "ECO: [llength $unguided] nets without guides, so the global routes are not read: [lrange $unguided 0 9]"
+    return 0
+  }
+  grt::have_routes
+  puts "ECO: global routes read from the guides of every net"
+  return 1
+}
+
 # Detailed routing in an ECO, over the wires that stay. Reading those wires back, the router
 # stops where it takes a path that starts at a jog beside an off-grid pin for a diagonal
 # (DRT-1010, non-orthogonal wire), and names each such net before it stops. Those nets lose
