@@ -241,6 +241,17 @@ reset-sweep:
 reset-sweep-fault:
 	! THREADS=$(THREADS) SEEDS=11 FAULT=$(SWEEP_FAULT) tests/lockstep/reset_sweep.sh
 
+# The top-level bench with every partition at MULTIPLIERS = 2, from a copy of the partition's
+# source; multipliers-fault runs it on a copy of rtl/ with MULTIPLIERS_FAULT applied and
+# passes only if a run then fails
+MULTIPLIERS_FAULT ?= tests/faults/dual_filter_ky.patch
+.PHONY: multipliers multipliers-fault
+multipliers:
+	BUILD_DIR=build/multipliers THREADS=$(THREADS) tests/multipliers/run.sh
+
+multipliers-fault:
+	BUILD_DIR=build/multipliers_fault THREADS=$(THREADS) tests/multipliers/run.sh --fault $(MULTIPLIERS_FAULT)
+
 # Partition through placement with the flow checks, for CI
 ci-flow: check-part
 

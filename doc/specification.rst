@@ -463,8 +463,11 @@ the iteration with edge update was measured by the bench's workload run (ITER_CY
 iteration 1 by its short run (N = 1, ITER_CYCLES and WORKLOAD_CYCLES 14,584). Iterations are
 joined by one sequencer cycle, which WORKLOAD_CYCLES counts, so it reads
 14,584 + (N - 1) x 15,665: 14,584, 30,249, 45,914 and 61,579 for N = 1 to 4, and the bench's
-runs of N = 1, 2 and 4 read the first, second and last of these. The two-multiplier iterations
-are the pass counts added up, since the top is built with one multiplier.
+runs of N = 1, 2 and 4 read the first, second and last of these. The top is built with one
+multiplier. The two-multiplier figures come from the same bench with every partition at
+MULTIPLIERS = 2 (`make multipliers`), whose runs read ITER_CYCLES 15,285 and 14,205 cycles for
+iteration 1, so WORKLOAD_CYCLES is 14,205 + (N - 1) x 15,286 (60,063 for N = 4). Its FILTER row
+is the pass count added up.
 
 =================================================  ==============  ==============
 pass                                               1 multiplier    2 multipliers
@@ -479,8 +482,8 @@ COL_INV                                            3,091           3,091
 TURN_INV                                           584             584
 ROW_INV                                            3,091           3,091
 sequencer hand-overs                               17              17
-iteration 2 to N                                   15,664          about 15,285
-iteration 1 (no edge update)                       14,584          about 14,205
+iteration 2 to N                                   15,664          15,285
+iteration 1 (no edge update)                       14,584          14,205
 cycle joining two iterations                       1               1
 =================================================  ==============  ==============
 
@@ -490,7 +493,7 @@ points at one a cycle with its 9-cycle read-to-write delay. READ takes 1024 cycl
 stalls of seq_hold and about 5 cycles of latency, and LOAD is paced by the slope stream.
 
 The limit is 17,000 cycles an iteration. One multiplier leaves 1,336 cycles (7.9%) and two
-would leave about 1,715 (10%). The second multiplier saves 379 cycles an iteration, not the
+would leave 1,715 (10.1%). The second multiplier saves 379 cycles an iteration, not the
 1,000 that the requirements estimate, because the filter is limited by the banks. The sizing
 rule keeps one (see Sizing).
 

@@ -29,6 +29,8 @@ step() {
 step model_tests "$python" -m pytest -q tests/test_model.py
 step part_bench signoff run signoff/ftr_part.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_part_bench
 step top_bench signoff run signoff/ftr_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_bench
+step multipliers make multipliers THREADS="$threads"
+step multipliers_fault make multipliers-fault THREADS="$threads"
 step part_flow make ci-flow THREADS="$threads"
 step part_early signoff run signoff/ftr_part.toml --early build/ftr_part/place.odb -j "$threads" --out build/signoff/ci_part_early
 step top_synth make synth-top abstract-part THREADS="$threads"

@@ -1041,11 +1041,11 @@ proc net_connections {} {
 }
 
 # The global router's routes of a routed database, read from its guides. The resizer's
-# rebuffering walks these routes, and in a session that loads a routed database only
-# repair_design reads them in: a partition ECO with no slew or capacitance miss went straight
-# to repair_timing and stopped on RSZ-0074 (a route that reached 1 of a net's 6 loads). The
-# router reads the guides only while every net has some, so this comes before any change.
-# Returns whether the routes were read; without them the ECO repairs by resizing alone.
+# rebuffering walks these routes, and a session that loads a routed database has them only
+# after repair_design or grt::have_routes: repair_timing alone finds none and stops on
+# RSZ-0074 (a route that reaches only the loads in the driver's own gcell). The router reads
+# the guides only while every net has some, so this comes before any change. Returns whether
+# the routes were read; without them the ECO repairs setup by resizing alone.
 proc load_global_routes {} {
   set unguided {}
   foreach net [[ord::get_db_block] getNets] {

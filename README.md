@@ -226,7 +226,11 @@ The test command, which CI runs:
     make ci THREADS=8
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the partition's flow through placement with its checks, the top's synthesis and
+levels, the top-level bench's workload, frame and regwrite runs with every partition at
+MULTIPLIERS = 2 (`make multipliers`, tests/multipliers/run.sh, which builds from a copy of the
+partition's source with that default, since the bench sets no parameter) and the same on a copy
+of rtl/ with the fault of tests/faults/dual_filter_ky.patch, which must fail
+(`make multipliers-fault`), the partition's flow through placement with its checks, the top's synthesis and
 `signoff run --early` at both levels. `make` builds both levels through placement with the
 flow, floorplan and sizing checks.
 
@@ -246,14 +250,14 @@ release 1.0 and then its functional ECO on the released top from the patches in 
 README gives the goals), and release 1.2's builds both levels with release 1.1's function in
 rtl/ and tb/ and no ECO stage.
 
-Sign-off compares a project with the locked limits and testbench in `../shared/lock` beside its
-folder, where that folder exists. Since release 1.3 the lock holds the testbench of release 1.2
-(tb/ and tests/cases/), so release 1.2 rebuilds beside the lock, while the testbenches of
-releases 1.0 and 1.1 differ from it and their sign-off fails the lock check there. Those two
-are rebuilt in a clone whose parent folder has no `shared/lock`, for example
+Sign-off compares a project with the locked limits and testbench where the sign-off command
+finds them beside the project's folder. Since release 1.3 the lock holds the testbench of
+release 1.2 (tb/ and tests/cases/), so release 1.2 rebuilds beside the lock, while the
+testbenches of releases 1.0 and 1.1 differ from it and their sign-off fails the lock check
+there. Those two are rebuilt in a clone whose parent folder holds no lock, for example
 `git clone --branch release-1.1 REPOSITORY /tmp/release-1.1/ftr`; sign-off then reports the lock
-as not applicable (N/A, "there is no ../shared/lock") and judges everything else against the
-tag's own limits files, which equal the lock's.
+as not applicable (N/A) and judges everything else against the tag's own limits files, which
+equal the lock's.
 
 `make handoff TOP_RUN=NAME PART_RUN=NAME` then writes the views for chip integration into
 build/handoff (doc/integration.rst), and `make handoff-check` reads the top's views back and
