@@ -129,6 +129,7 @@ part_route_15   ftr_part  c495a15  detailed      -0.130    -0.200    +0.044     
 part_eco_5a     ftr_part  304d875  ECO           -1.293    -3.325    -0.022     n/a       0    340,518
 part_eco_5b     ftr_part  dev      ECO           -1.551    -2.270    +0.048     n/a       0    340,182
 part_eco_5c     ftr_part  dev      ECO           -1.293    -3.325    -0.022     n/a       0    n/a
+part_route_16   ftr_part  8adbbe4  detailed      -0.130    -0.200    +0.044     n/a       0    339,180
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -236,4 +237,6 @@ again, at 0.115 pF against 0.044 pF in the routed database: the detailed router 
 was part_eco_5a with every net that kept its wires set to the FIXED wire type during the ECO's
 detailed route (and back to ROUTED for the antenna rounds, since the antenna check stopped on a
 fixed net with ANT-0016); it gave part_eco_5a's figures to the picosecond, so the type did not
-change what the detailed router did, and it was not committed.
+change what the detailed router did, and it was not committed. part_route_16 is clean run 18 (clean_18.rst),
+whose ECO reads the global routes before its changes (eco_routes_1.rst); it equals part_route_15
+up to the detailed route, and its ECO rounds were not finished when it was recorded.

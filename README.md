@@ -45,6 +45,16 @@ RTL since. No clean run since has got past the partition's ECO:
   0.115 pF (runs/README.rst). The partition's ECO can therefore lose more than it repairs, and
   the next step is a detailed route that meets timing without it.
 
+- Commit a334d3c's `make signoff` stopped in the partition's second ECO round on RSZ-0074, so
+  nothing after the partition was built or signed off. An ECO round read no global routes
+  before repair_timing rebuffered along them (runs/eco_routes_1.rst). Commit 8adbbe4 reads them
+  before any change in the ECO rounds of both levels. Clean run 18 (8adbbe4, runs/clean_18.rst)
+  had not finished when these records were written.
+- The partition's two-multiplier configuration (MULTIPLIERS = 2) had no functional test, and a
+  fault in its filter schedule passed CI. `make multipliers` now runs the top-level bench with
+  every partition at two multipliers in CI, and `make multipliers-fault` must see that fault
+  fail.
+
 Release 1.3 is therefore not tagged, release 1.2 below remains the signed-off release, and the
 figures of this README are still release 1.2's.
 
