@@ -205,9 +205,75 @@ proc route_antennas {rounds} {
   }
 }
 
-# The ECO's routing: the changed nets lose their wires and get new guides from the global
-# router, the detailed router routes them around the wires that stay, and the antenna rounds
-# follow, as in the first pass
+# Each signal net's guides before the ECO changes anything: layer, via layer, box, jumper and
+# term flags
+proc saved_guides {} {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+
+# A rerouted net that existed before the ECO gets its earlier guides back when they still
+# cover each of its pins: its cells were resized, swapped or moved within their gcells, and the
+# earlier guides are the path that the first detailed route kept to. Returns the nets restored.
+proc restore_guides {names saved} {
+  set block [ord::get_db_block]
+  set restored {}
+  foreach name $names {
+    if {![dict exists $saved $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq ""} continue
+    set boxes {}
+    foreach entry [dict get $saved $name] {
+      set box [lindex $entry 2]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set covered 1
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set inside 0
+      foreach b $boxes {
+        lassign $b x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        set covered 0
+        break
+      }
+    }
+    if {!$covered} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry [dict get $saved $name] {
+      lassign $entry layer via box jumper term
+      set guide [odb::dbGuide_create $net $layer $via $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    lappend restored $name
+  }
+  return $restored
+}
+
+# The ECO's routing: the changed nets lose their wires and get guides (their earlier ones where
+# those still cover their pins, else the global router's), the detailed router routes them
+# around the wires that stay, and the antenna rounds follow, as in the first pass
 proc eco_route {changed connections} {
   set rerouted {}
   foreach inst $changed {
@@ -265,6 +331,15 @@ proc eco_route {changed connections} {
   # guides that stopped the next detailed route. Flagged guides are written again unflagged
   # before each detailed route of the ECO and the antenna rounds (unflag_congested_guides),
   # and the detailed router's markers decide the stage.
+  # The global router counts the wires that stay as used, and around the banks' write data it
+  # finds gcells over capacity that the first detailed route had routed through: in clean run
+  # 18's first round it left 51 such gcells and sent 7 of the 40 rerouted nets 89 to 326 um
+  # outside their pins' box, and setup went from -0.130 to -1.521 ns after the detailed route.
+  # A net that only had its cells resized, swapped or moved within their gcells therefore keeps
+  # the guides that the first detailed route kept to; new nets and nets whose pins left their
+  # earlier guides take the global router's.
+  set restored [restore_guides [dict keys $rerouted] $::guides_before]
+  puts "ECO: [llength $restored] of [dict size $rerouted] rerouted nets keep their guides from before the ECO"
   puts "ECO: [unflag_congested_guides] congested guides handed to the detailed router"
   filler_placement $::fill_cells
   global_connect
@@ -409,6 +484,7 @@ if {$step eq "global"} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
   }
   set connections [net_connections]
+  set ::guides_before [saved_guides]
 
   # The repair's changes are routed incrementally: only the nets of new, resized, swapped or
   # moved cells and the nets whose pins changed lose their wires and get new guides, and the
@@ -434,7 +510,13 @@ if {$step eq "global"} {
     repair_design_free $test_controls
   }
   buffer_bank_outputs $bank_output_share
-  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$buffering
+  # No buffer removal: the resizer judges a removal by slews along route trees built from the
+  # guides, and where a net's guides miss a pin (EST-0026) the tree cannot be built and the
+  # resizer crashed (signal 11 in Resizer::stitchTrees under UnbufferMove, clean run 18's second
+  # round, twice; runs/eco_routes_1.rst). Removing a buffer in a routed level also reroutes both
+  # of its nets.
+  repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_buffer_removal {*}$buffering
   if {[sta::worst_slack -min -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0} {
     repair_timing_free $test_controls -hold -hold_margin 0.05
   }

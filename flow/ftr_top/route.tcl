@@ -676,7 +676,10 @@ if {$step eq "global"} {
       repair_design_free $test_controls
       unset_dont_touch $partition_nets
     }
-    repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$buffering
+    # No buffer removal, as in the partition's ECO (flow/ftr_part/route.tcl): its estimate along
+    # route trees from the guides crashed the resizer there
+    repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+      -skip_buffer_removal {*}$buffering
   }
   if {[eco_worst_hold slow] < $eco_hold_target || [eco_worst_hold fast] < $eco_hold_target} {
     report_hold_endpoints [expr {$eco_hold_target + 0.03}]
