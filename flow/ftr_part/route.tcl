@@ -205,75 +205,9 @@ proc route_antennas {rounds} {
   }
 }
 
-# Each signal net's guides before the ECO changes anything: layer, via layer, box, jumper and
-# term flags
-proc saved_guides {} {
-  set saved [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    if {[llength $guides]} {
-      dict set saved [$net getName] $guides
-    }
-  }
-  return $saved
-}
-
-# A rerouted net that existed before the ECO gets its earlier guides back when they still
-# cover each of its pins: its cells were resized, swapped or moved within their gcells, and the
-# earlier guides are the path that the first detailed route kept to. Returns the nets restored.
-proc restore_guides {names saved} {
-  set block [ord::get_db_block]
-  set restored {}
-  foreach name $names {
-    if {![dict exists $saved $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL" || $net eq ""} continue
-    set boxes {}
-    foreach entry [dict get $saved $name] {
-      set box [lindex $entry 2]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set covered 1
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set inside 0
-      foreach b $boxes {
-        lassign $b x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
-        set covered 0
-        break
-      }
-    }
-    if {!$covered} continue
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach entry [dict get $saved $name] {
-      lassign $entry layer via box jumper term
-      set guide [odb::dbGuide_create $net $layer $via $box 0]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $term
-    }
-    lappend restored $name
-  }
-  return $restored
-}
-
-# The ECO's routing: the changed nets lose their wires and get guides (their earlier ones where
-# those still cover their pins, else the global router's), the detailed router routes them
-# around the wires that stay, and the antenna rounds follow, as in the first pass
+# The ECO's routing: the changed nets lose their wires and get new guides from the global
+# router, the detailed router routes them around the wires that stay, and the antenna rounds
+# follow, as in the first pass
 proc eco_route {changed connections} {
   set rerouted {}
   foreach inst $changed {
@@ -300,46 +234,32 @@ proc eco_route {changed connections} {
   }
 
   # The global router routes only the nets without wires, and counts the others' wires as
-  # used. Its incremental mode sent a rerouted input of bank 3 (net9210, from its resized
-  # driver) 338 um outside its pins' box with 0.40 pF of wire in every ECO trial that used it
-  # (part_eco_4a, 4c, 4e, 4f), with or without the layer adjustments and with 231 or 28 nets
-  # rerouted; the full router gave the 28 nets of part_eco_4g their direct routes with no
-  # congested gcell. Its overflow is reported rather than stopped on, since the detailed
-  # router's markers and the detours after it are what the stage answers for.
+  # used. Around the banks' write data it finds gcells over capacity that the first detailed
+  # route had routed through, and its rip-up and reroute then sends nets round them: in clean
+  # run 18's first round it left 51 such gcells and sent 7 of the 40 rerouted nets 89 to 326 um
+  # outside their pins' box, and setup went from -0.130 to -1.521 ns after the detailed route
+  # (part_eco_6k kept the earlier guides of the 27 nets whose pins they still covered; the
+  # other two detoured nets read -0.831 ns). The changed nets are therefore routed without the
+  # layers' reserve and without rip-up: each takes its pattern route across the congested
+  # gcells, the congestion is reported, and the detailed router's markers and the detours after
+  # it decide the stage. On the same round (part_eco_6d) that left 82 congested gcells, no
+  # marker after the detailed route and no detour, and -0.167 ns. The incremental router's end
+  # is not used for these nets: it sent a rerouted input of bank 3 (net9210) 338 um outside its
+  # pins' box in every ECO trial that used it (part_eco_4a, 4c, 4e, 4f).
   global_connect
+  set_global_routing_layer_adjustment Metal2 0.0
+  set_global_routing_layer_adjustment Metal4 0.0
   file delete $::report_dir/eco_congestion.rpt
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
+  global_route -congestion_iterations 0 -allow_congestion -verbose \
     -congestion_report_file $::report_dir/eco_congestion.rpt
   set ::eco_overflow [overflow_count $::report_dir/eco_congestion.rpt]
-  puts "ECO: global routing of the rerouted nets left $::eco_overflow congested gcells"
-
-  # Congested guides stop the detailed router (DRT-0352): clean run 14's ECO left 55 gcells on
-  # Metal2 and Metal3, at most two tracks over, for 241 nets. The wires that stay already hold
-  # their tracks, so the layers' reserve is given up and the nets are routed again.
-  if {$::eco_overflow} {
-    set_global_routing_layer_adjustment Metal2 0.0
-    set_global_routing_layer_adjustment Metal4 0.0
-    file delete $::report_dir/eco_congestion.rpt
-    global_route -congestion_iterations 100 -allow_congestion -verbose \
-      -congestion_report_file $::report_dir/eco_congestion.rpt
-    set ::eco_overflow [overflow_count $::report_dir/eco_congestion.rpt]
-    puts "ECO: without the layers' reserve, $::eco_overflow congested gcells"
-  }
+  puts "ECO: global routing of the rerouted nets without rip-up left $::eco_overflow congested gcells"
   # The detailed router stops on guides flagged as congested (DRT-0352). Clean run 15's ECO
   # routed its nets with 37 congested gcells, at most two tracks over, and the detailed router
   # cleared every marker; the antenna round's global route of two nets with diodes then gave
   # guides that stopped the next detailed route. Flagged guides are written again unflagged
   # before each detailed route of the ECO and the antenna rounds (unflag_congested_guides),
   # and the detailed router's markers decide the stage.
-  # The global router counts the wires that stay as used, and around the banks' write data it
-  # finds gcells over capacity that the first detailed route had routed through: in clean run
-  # 18's first round it left 51 such gcells and sent 7 of the 40 rerouted nets 89 to 326 um
-  # outside their pins' box, and setup went from -0.130 to -1.521 ns after the detailed route.
-  # A net that only had its cells resized, swapped or moved within their gcells therefore keeps
-  # the guides that the first detailed route kept to; new nets and nets whose pins left their
-  # earlier guides take the global router's.
-  set restored [restore_guides [dict keys $rerouted] $::guides_before]
-  puts "ECO: [llength $restored] of [dict size $rerouted] rerouted nets keep their guides from before the ECO"
   puts "ECO: [unflag_congested_guides] congested guides handed to the detailed router"
   filler_placement $::fill_cells
   global_connect
@@ -484,7 +404,6 @@ if {$step eq "global"} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [inst_nets $inst]]
   }
   set connections [net_connections]
-  set ::guides_before [saved_guides]
 
   # The repair's changes are routed incrementally: only the nets of new, resized, swapped or
   # moved cells and the nets whose pins changed lose their wires and get new guides, and the
