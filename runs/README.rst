@@ -130,6 +130,9 @@ part_eco_5a     ftr_part  304d875  ECO           -1.293    -3.325    -0.022     
 part_eco_5b     ftr_part  dev      ECO           -1.551    -2.270    +0.048     n/a       0    340,182
 part_eco_5c     ftr_part  dev      ECO           -1.293    -3.325    -0.022     n/a       0    n/a
 part_route_16   ftr_part  8adbbe4  detailed      -0.130    -0.200    +0.044     n/a       0    339,180
+part_route_16   ftr_part  8adbbe4  ECO           -1.521    -3.607    +0.045     51        0    339,227
+part_eco_6k     ftr_part  d895275  ECO           -0.831    -1.192    +0.045     51        0    339,227
+part_eco_6d     ftr_part  58cfc5c  ECO           -0.167    -0.167    +0.030     82        0    339,227
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The
@@ -239,4 +242,8 @@ detailed route (and back to ROUTED for the antenna rounds, since the antenna che
 fixed net with ANT-0016); it gave part_eco_5a's figures to the picosecond, so the type did not
 change what the detailed router did, and it was not committed. part_route_16 is clean run 18 (clean_18.rst),
 whose ECO reads the global routes before its changes (eco_routes_1.rst); it equals part_route_15
-up to the detailed route, and its ECO rounds were not finished when it was recorded.
+up to the detailed route; its first ECO round ended at -1.521 ns, and its second stopped in a
+segmentation fault of the resizer (eco_routes_1.rst). part_eco_6k and part_eco_6d are that
+first round again on its routed database with two ways of routing the changed nets
+(part_eco_6.rst); the overflow column there counts the ECO's congested gcells, which it reports
+and does not stop on.

@@ -50,8 +50,41 @@ report of each ECO round gives the count as ``eco_unguided_nets``. On gcd both b
 through the repair: with every net guided, 25 buffers were inserted; with one new net, 32
 resized cells and no buffer, without an error.
 
+On the partition
+----------------
+
+Clean run 18 (runs/clean_18.rst) gave a first ECO round of 8adbbe4 on the same routed partition
+as a334d3c's run, ending at -1.521 ns. Its ``eco.odb``, ``eco.spef`` and reports were copied
+into development build folders, and the second round was run there three ways
+(``ROUTE_STEP=eco ECO_FROM=eco ECO_TO=eco2``, 4 threads):
+
+=======================================  =====================================================
+second round                             result
+=======================================  =====================================================
+a334d3c's route.tcl (no routes read)     RSZ-0074 on pin ``_32224_/Y``, net ``_09536_``, grid
+                                         (284400, 493200), 1 of 6 loads: a334d3c's own stop
+8adbbe4's route.tcl (routes read)        signal 11 at the repair's first move, in
+                                         ``rsz::Resizer::stitchTrees`` under
+                                         ``estimateSlewsAfterBufferRemoval`` and
+                                         ``UnbufferMove::doMove``; clean run 18 itself stopped
+                                         there twice
+8adbbe4's, ``-skip_buffer_removal``      the repair ran: 39 cells resized, 8 buffers inserted,
+                                         11 pin swaps, -1.521 to -0.139 ns on the resizer's
+                                         estimate; stopped by hand after the repair
+=======================================  =====================================================
+
+So RSZ-0074 is reproduced on the partition, and reading the routes cures it; but with the
+routes read, the resizer's buffer-removal move builds route trees from the guides, and its
+repair printed ``EST-0026 Missing route to pin`` on two nets that the first round had routed
+again (``net10764`` at ``wire10765/X``, ``net7263`` at ``_32582_/C``). OpenROAD's pull request
+10904 ("rsz: Avoid SIGILL in net tree stitching if subtree can't build", merged in July 2026)
+describes a crash of this form where a subtree cannot be built; whether the installed 26Q2
+build holds that change was not checked.
+
+Commit d895275 therefore runs the setup repair of both levels' ECO rounds with
+``-skip_buffer_removal``. The first round's repair is unchanged by it (it removed no buffer).
+
 Not checked
 -----------
 
-The second round of a334d3c's own run was not repeated here, so the RSZ-0074 stop on
-``_09536_`` was not reproduced on the partition itself.
+The top's ECO round has not run with the routes read, with or without buffer removal.
