@@ -47,9 +47,16 @@ RTL since. No clean run since has got past the partition's ECO:
 
 - Commit a334d3c's `make signoff` stopped in the partition's second ECO round on RSZ-0074, so
   nothing after the partition was built or signed off. An ECO round read no global routes
-  before repair_timing rebuffered along them (runs/eco_routes_1.rst). Commit 8adbbe4 reads them
-  before any change in the ECO rounds of both levels. Clean run 18 (8adbbe4, runs/clean_18.rst)
-  had not finished when these records were written.
+  before repair_timing rebuffered along them; the same round on the partition's own databases
+  stops the same way (runs/eco_routes_1.rst). Commit 8adbbe4 reads the routes before any change
+  in the ECO rounds of both levels. Its clean run (clean run 18, runs/clean_18.rst) then lost
+  setup in the first round (-0.130 to -1.521 ns: the global route of the changed nets sent
+  seven of them up to 326 um round congested gcells) and stopped in the second round in a
+  segmentation fault of the resizer's buffer-removal estimate. Commit d895275 turns buffer
+  removal off in the ECO rounds of both levels, and commit 58cfc5c routes the partition ECO's
+  changed nets without rip-up, which gave -0.167 ns and no detour on the same first round
+  (runs/part_eco_6.rst). No `make signoff` of 58cfc5c has finished yet, so the flow failure
+  stays open.
 - The partition's two-multiplier configuration (MULTIPLIERS = 2) had no functional test, and a
   fault in its filter schedule passed CI. `make multipliers` now runs the top-level bench with
   every partition at two multipliers in CI, and `make multipliers-fault` must see that fault
