@@ -133,6 +133,7 @@ part_route_16   ftr_part  8adbbe4  detailed      -0.130    -0.200    +0.044     
 part_route_16   ftr_part  8adbbe4  ECO           -1.521    -3.607    +0.045     51        0    339,227
 part_eco_6k     ftr_part  d895275  ECO           -0.831    -1.192    +0.045     51        0    339,227
 part_eco_6d     ftr_part  58cfc5c  ECO           -0.167    -0.167    +0.030     82        0    339,227
+part_eco_6d     ftr_part  58cfc5c  ECO 2         +0.001    0         +0.026     152       0    339,251
 ==============  ========  =======  ============  ========  ========  =========  ========  ===  ===============
 
 The second partition run (part_place_2) is recorded in part_place_1, as its "after" column. The

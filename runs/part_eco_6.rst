@@ -73,12 +73,32 @@ All three worst paths end at a bank's write-data register. In part_eco_6k and pa
 0.970 ns in part_eco_6d. The upsized buffer's larger input and its row move cost that weak
 driver more than the resizer estimated.
 
+Second round
+------------
+
+part_eco_6d's build folder was then taken up by ``make signoff THREADS=6`` in a clone of commit
+58cfc5c, its files dated before the routed database so that make began at the second ECO
+round (``eco2.odb``). The round read the global routes, repaired from -0.167 ns by 5 upsized
+cells and 3 pin swaps on 21 nets (+0.105 ns on the resizer's estimate), routed them without
+rip-up (152 congested gcells reported) and took 4,318 s:
+
+===================  ==========  ==========  ==========  =======  ========  ========  ==========
+round 2              WNS (ns)    TNS (ns)    hold (ns)   markers  congested detoured  cell area
+                                                                  gcells    nets
+===================  ==========  ==========  ==========  =======  ========  ========  ==========
+part_eco_6d          +0.001      0           +0.026      0        152       0         339,251
+===================  ==========  ==========  ==========  =======  ========  ========  ==========
+
+The worst path is the same ``xi_data0[17]`` path, met by upsizing ``input2389`` (buf_2 to
+buf_4) and ``_32382_`` (nor2_1 to nor2_2); ``_32384_`` (nand3_1) still drives 0.079 pF in
+0.956 ns. These are the flow's own figures, not sign-off's; the rest of that make run (GDS,
+views, the top and sign-off) had not finished when this record was written.
+
 Kept
 ----
 
 Commit 58cfc5c routes the partition ECO's changed nets as part_eco_6d did. The earlier guides
-are not restored. The remaining -0.167 ns is left to the ECO's second round, which has not run
-on part_eco_6d's database when this record was written.
+are not restored.
 
 Not run
 -------

@@ -54,7 +54,8 @@ RTL since. No clean run since has got past the partition's ECO:
   seven of them up to 326 um round congested gcells) and stopped in the second round in a
   segmentation fault of the resizer's buffer-removal estimate. Commit d895275 turns buffer
   removal off in the ECO rounds of both levels, and commit 58cfc5c routes the partition ECO's
-  changed nets without rip-up, which gave -0.167 ns and no detour on the same first round
+  changed nets without rip-up, which gave -0.167 ns and no detour on the same first round and
+  +0.001 ns (hold +0.026 ns, no marker) after the second, on the flow's own extraction
   (runs/part_eco_6.rst). No `make signoff` of 58cfc5c has finished yet, so the flow failure
   stays open.
 - The partition's two-multiplier configuration (MULTIPLIERS = 2) had no functional test, and a
