@@ -375,11 +375,15 @@ if {$step eq "global"} {
 
   # The ECO is for timing and markers: a route that meets setup and hold at both corners and
   # the electrical limits with no marker stays as it is. Setup keeps a small margin, since the
-  # ECO's own routing moves some wires.
-  set eco_setup_margin 0.1
+  # ECO's own routing moves some wires (eco_met_margin). The repair aims higher
+  # (eco_setup_margin): its estimate of the nets it changes read 0.10 to 0.28 ns better than
+  # their routes did (part_eco_6d: +0.109 ns repaired and -0.167 ns routed in the first round,
+  # +0.105 and +0.001 ns in the second, and -0.003 ns at sign-off).
+  set eco_met_margin 0.1
+  set eco_setup_margin 0.2
   set bank_output_share 0.9
   set bank_input_share 0.8
-  set met [expr {[sta::worst_slack -max -scene slow] >= $eco_setup_margin && [sta::worst_slack -min -scene slow] >= 0
+  set met [expr {[sta::worst_slack -max -scene slow] >= $eco_met_margin && [sta::worst_slack -min -scene slow] >= 0
     && [sta::worst_slack -max -scene fast] >= 0 && [sta::worst_slack -min -scene fast] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
     && [llength [heavy_bank_outputs $bank_output_share]] == 0
