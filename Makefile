@@ -93,14 +93,16 @@ $(PART)/cts.odb: $(PART)/place.odb flow/ftr_part/clock.tcl
 	$(call stage,flow/ftr_part/clock.tcl,$(PART_SDC))
 
 route-part: $(PART)/final.odb $(PART)/reports/route.png
-$(PART)/grt.odb: $(PART)/cts.odb flow/ftr_part/route.tcl
+$(PART)/grt.odb: $(PART)/cts.odb flow/ftr_part/route.tcl flow/ftr_part/route_common.tcl
 	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=global)
-$(PART)/route.odb: $(PART)/grt.odb flow/ftr_part/route.tcl
+$(PART)/route.odb: $(PART)/grt.odb flow/ftr_part/route.tcl flow/ftr_part/route_common.tcl
 	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=detailed)
-$(PART)/eco.odb: $(PART)/route.odb flow/ftr_part/route.tcl
-	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=eco)
-$(PART)/eco2.odb: $(PART)/eco.odb flow/ftr_part/route.tcl
-	$(call stage,flow/ftr_part/route.tcl,$(PART_SDC),ROUTE_STEP=eco ECO_FROM=eco ECO_TO=eco2)
+# The ECO rounds have a script of their own, so that a change to them leaves the route stages'
+# inputs as they were
+$(PART)/eco.odb: $(PART)/route.odb flow/ftr_part/eco.tcl flow/ftr_part/route_common.tcl
+	$(call stage,flow/ftr_part/eco.tcl,$(PART_SDC),)
+$(PART)/eco2.odb: $(PART)/eco.odb flow/ftr_part/eco.tcl flow/ftr_part/route_common.tcl
+	$(call stage,flow/ftr_part/eco.tcl,$(PART_SDC),ECO_FROM=eco ECO_TO=eco2)
 $(PART)/final.odb: $(PART)/eco2.odb flow/ftr_part/finish.tcl
 	$(call stage,flow/ftr_part/finish.tcl,$(PART_SDC))
 $(PART)/final.def $(PART)/final.spef: $(PART)/final.odb ;

@@ -676,7 +676,7 @@ if {$step eq "global"} {
       repair_design_free $test_controls
       unset_dont_touch $partition_nets
     }
-    # No buffer removal, as in the partition's ECO (flow/ftr_part/route.tcl): its estimate along
+    # No buffer removal, as in the partition's ECO (flow/ftr_part/eco.tcl): its estimate along
     # route trees from the guides crashed the resizer there
     repair_timing_free $test_controls -setup -setup_margin $eco_setup_margin -repair_tns 100 \
       -skip_buffer_removal {*}$buffering
