@@ -91,17 +91,39 @@ part_eco_6d          +0.001      0           +0.026      0        152       0   
 
 The worst path is the same ``xi_data0[17]`` path, met by upsizing ``input2389`` (buf_2 to
 buf_4) and ``_32382_`` (nor2_1 to nor2_2); ``_32384_`` (nand3_1) still drives 0.079 pF in
-0.956 ns. These are the flow's own figures, not sign-off's; the rest of that make run (GDS,
-views, the top and sign-off) had not finished when this record was written.
+0.956 ns. These are the flow's own figures.
+
+The same make run went on to the partition's GDS and views and ran ``signoff run
+signoff/ftr_part.toml`` on them (with the lock compared). It gave **SIGNOFF FAIL** for
+``ftr_part`` on one check, slack; the other 29 passed, drc, lvs, ir, power and gatesim among
+them::
+
+    FAIL  slack        55 of 57 items passed, 102 s
+            fail setup/func/slow_1p08V_125C: -0.003186 ns (at least 0), xi_data0[17] to
+              g_bank[1].u_sram.wr_data[17]_reg/D; 1 of 4580 endpoints miss, by 0.003186 ns in all
+            fail setup/mbist/slow_1p08V_125C: -0.003186 ns (at least 0), the same path
+    figures: ... power_mw=35.126 ... setup_slack_ns=-0.003186 hold_slack_ns=0.025831
+
+This is a development run: its routed database came from clean run 18 and its rounds from
+part_eco_6d, not from one clean run of a commit. Its top had not got past global routing when
+this record was written.
 
 Kept
 ----
 
 Commit 58cfc5c routes the partition ECO's changed nets as part_eco_6d did. The earlier guides
-are not restored.
+are not restored. In both rounds the routed result read about 0.1 ns or more below the
+resizer's estimate (+0.109 against -0.167 ns, +0.105 against +0.001 ns), and sign-off read
+0.004 ns below the flow; commit 669f795 therefore sets the ECO's repair target to a 0.2 ns
+margin, while a route still counts as met from 0.1 ns. A first round with that target, on
+clean run 18's routed database, changed 17 cells on 64 nets and left 173 congested gcells in
+its global route; it was stopped there, so no round with the new target has been routed.
+Commit 5dcc0aa moves the partition's ECO rounds into flow/ftr_part/eco.tcl, so that a change
+to them does not change the route stages' inputs; its global route stage, run from clean run
+18's clock tree, wrote a report identical to clean run 18's.
 
 Not run
 -------
 
 Neither variant was run at 8 threads, and the detailed router's result can depend on the
-thread count. No sign-off ran on either database.
+thread count. Sign-off ran only on part_eco_6d's second round, as above.

@@ -55,9 +55,12 @@ RTL since. No clean run since has got past the partition's ECO:
   segmentation fault of the resizer's buffer-removal estimate. Commit d895275 turns buffer
   removal off in the ECO rounds of both levels, and commit 58cfc5c routes the partition ECO's
   changed nets without rip-up, which gave -0.167 ns and no detour on the same first round and
-  +0.001 ns (hold +0.026 ns, no marker) after the second, on the flow's own extraction
-  (runs/part_eco_6.rst). No `make signoff` of 58cfc5c has finished yet, so the flow failure
-  stays open.
+  +0.001 ns (hold +0.026 ns, no marker) after the second, on the flow's own extraction. That
+  development run's partition sign-off failed only on slack (setup -0.003 ns on one write-data
+  endpoint; 35.13 mW against the 37.0 mW goal), so commit 669f795 repairs to a 0.2 ns margin
+  (runs/part_eco_6.rst), and commit 5dcc0aa moves the partition's ECO rounds into a script of
+  their own. No `make signoff` of these commits has finished yet, so the flow failure stays
+  open.
 - The partition's two-multiplier configuration (MULTIPLIERS = 2) had no functional test, and a
   fault in its filter schedule passed CI. `make multipliers` now runs the top-level bench with
   every partition at two multipliers in CI, and `make multipliers-fault` must see that fault
